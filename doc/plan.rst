@@ -1,0 +1,288 @@
+Osoyoos-ME plan
+===============
+
+Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 block of a 32x32 group it runs a four-step search around an integer predictor inside a 64x64 luma window and returns the best quarter-pel vector with its SAD. It is one flat ASAP7 hard macro at 1.188 GHz (841.7 ps) at SS, 0.63 V, 100 C, with four fakeram7_64x256 SRAMs and about 50,000 placed cells. Every result is bit-exact against the Python model in ``model/``. The ports and registers are in :doc:`interface`.
+
+Rate
+----
+
+A 4K frame holds 3840 x 2160 / 64 = 129,600 blocks. Interpolating 60 to 120 Hz needs 60 new frames a second with a forward and a backward search for each block, which is 15.6 M searches a second, or 3.9 M for each of the four samplers. At 72 cycles a block one sampler does 1.188 G / 72 = 16.5 M, so there is room for extra predictors. The fill bus carries 128 window beats and 32 reference beats for sixteen blocks, 10 beats a block, and is busy 14% of the time at 72 cycles a block.
+
+Geometry
+--------
+
+Window pixel W(x, y) has x and y from 0 to 63, y counting rows from the top. Block b of the group (0 to 15, raster order) has its top-left pixel at
+
+    bx = 16 + 8 (b mod 4),   by = 16 + 8 (b div 4).
+
+Reference pixel R(i, j) has column i and row j from 0 to 7. A candidate is a quarter-pel position (X, Y) of a block's top-left corner, X = 4x + fx with fx in 0..3, and likewise Y. Its SAD is
+
+    SAD(X, Y) = sum over i, j of | S(X + 4i, Y + 4j) - R(i, j) |
+
+with the interpolated sample
+
+    S(4x + fx, 4y + fy) = ( (4-fx)(4-fy) W(x, y) + fx (4-fy) W(x+1, y)
+                          + (4-fx) fy W(x, y+1) + fx fy W(x+1, y+1) + 8 ) >> 4.
+
+At integer positions (fx = fy = 0) this is W(x, y). A tap whose weight is 0 is never read, so taps beyond pixel 63 do not occur. The sum fits 14 bits (64 x 255 = 16,320).
+
+The weights are separable, and the hardware uses that. The horizontal phase h = (4-fx) a + fx b is 10 bits, the vertical phase (4-fy) h0 + fy h1 is 14 bits, and adding 8 and shifting by 4 gives the sample. This is the same integer sum as the formula, so it is bit-exact.
+
+Search
+------
+
+Positions below are in pixels for steps 1 and 2 and in quarter pixels for steps 3 and 4. Clamping is per axis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - center
+     - candidates
+     - rows read (5 rows)
+     - passes at 3 rows
+   * - 1
+     - c1 = clamp(b + pred, 8, 48)
+     - c1 + 4k, k = -2..2 (5x5)
+     - 24, from c1 - 8
+     - 2: 16 + 12
+   * - 2
+     - c2 = clamp(w1, 2, 54)
+     - c2 + k, k = -2..2 (5x5)
+     - 12, from c2 - 2
+     - 2: 10 + 9
+   * - 3
+     - c3 = 4 clamp(w2, 1, 55)
+     - c3 + 2k, k = -1..1 (3x3)
+     - 10, from c3/4 - 1
+     - 1
+   * - 4
+     - c4 = w3
+     - c4 + k, k = -1..1 (3x3)
+     - 10, see below
+     - 1
+
+Here b is the block's position, pred the instruction's predictor and ws the winner of step s. The clamps keep every candidate and every tap with a non-zero weight inside the window. Step 1 reaches 8 pixels either side of its center and 7 more for the block, so its center must lie in [8, 48]. Step 2 reaches 2 either side, giving [2, 54]. Step 3 reaches half a pixel, and its right-hand taps reach one pixel beyond the block, giving [1, 55]. Step 4 then needs no clamp, since its candidates lie within three quarter pixels of an integer position in [1, 55].
+
+Step 4 always reads 10 rows, starting at min(floor((c4 - 1) / 4), 54). When c4 is on a half pixel the search needs only 9 rows, and the tenth adds nothing.
+
+A block reads 24 + 12 + 10 + 10 = 56 rows at 5 candidate rows and 28 + 19 + 10 + 10 = 67 at 3 or 4.
+
+The result is the winner w4 minus four times the block's position, in quarter pixels, with the SAD of w4. The vector lies within -159..+159 quarter pixels and fits 9 signed bits.
+
+Ties
+----
+
+Each step's winner has the lowest SAD. Among equal SADs, the winner is the candidate nearest the step's center, by squared distance (kx^2 + ky^2 in candidate steps), and then the first in raster order (smallest ky, then smallest kx). The rank is a number from 0 (the center) to 24 that orders the offsets this way, so the winner is the least (SAD, rank) pair.
+
+.. list-table:: Rank of each offset of a 5x5 grid (rows ky = -2..2, columns kx = -2..2)
+   :header-rows: 0
+
+   * - 21
+     - 13
+     - 9
+     - 14
+     - 22
+   * - 15
+     - 5
+     - 1
+     - 6
+     - 16
+   * - 10
+     - 2
+     - 0
+     - 3
+     - 11
+   * - 17
+     - 7
+     - 4
+     - 8
+     - 18
+   * - 23
+     - 19
+     - 12
+     - 20
+     - 24
+
+A 3x3 grid uses the inner nine entries. The rank belongs to the offset, not to the lane. Below 5 candidate rows a lane holds a different offset in each pass and step, so a table indexed by step, pass and lane gives the rank, and it travels with the SAD into the argmin tree and the merge of passes. The model applies the same table at 3, 4 and 5 candidate rows and checks it against the direct rule.
+
+Architecture
+------------
+
+The block is one clock domain for the search and one for the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - fill port
+     - pin registers, beat and window counting, one write-data register copy for each SRAM column
+   * - window buffers
+     - four SRAM wrappers (``u_win0_left``, ``u_win0_right``, ``u_win1_left``, ``u_win1_right``), buffer states, read select
+   * - reference buffer
+     - three 64-byte flop entries in load order
+   * - instruction queue and issue
+     - pin skid buffer, four-entry queue, checks for a free slot, the reference block, the window and the enable
+   * - sequencer
+     - two search slots, steps, passes, centers and clamps, read arbitration, row addresses, step turnaround
+   * - row aligner
+     - 24-pixel span of the 64-pixel row at the step's left edge
+   * - interpolator
+     - three horizontal phases, then the vertical phase and rounding for 3x3 candidates
+   * - SAD lanes
+     - 5 x CAND_ROWS lanes, each with eight absolute differences, a row sum and one accumulator for each slot
+   * - argmin
+     - three-stage tree on (SAD, rank), merge with the pass's best, next center
+   * - result queue
+     - four entries, in instruction order, and the pin skid buffer
+   * - register block
+     - register port, counters, snapshot handshake, synchronizers
+
+A window row is a word pair: the left SRAM holds pixels 0 to 31 of row r at address r and the right SRAM pixels 32 to 63. A buffer is either filling or being read, never both. The fill side puts window n into buffer n mod 2 and waits for it to be empty, so it keeps in step with the instruction side even when both buffers are free. The instruction side starts with buffer 0 and moves to the other buffer after it issues an instruction marked last. A buffer is released once that instruction has issued its final read and no slot still reads the buffer.
+
+Each reference entry is held by its search until the last row of the search has passed the difference stage. Instructions use entries in load order.
+
+Sequencer and row pipeline
+--------------------------
+
+The sequencer holds two search slots and tags every row read with its slot. Each lane keeps one accumulator per slot, the interpolator one previous row per slot and the argmin one running best per slot. Each cycle one row, both SRAMs of the slot's buffer, is read for one slot.
+
+Rows interleave rather than whole passes, because a 24-row pass of one block would hold the other past its turnaround bound. The arbiter gives the read port first to a slot whose next row is the first row of a step (the first row of a block counts), then to the older search. A step therefore waits only for the pipeline and at most one arbitration cycle, and the two slots drift apart so that one reads while the other turns around. A plain alternating arbiter is not enough: it keeps two slots that start together in step, their turnarounds coincide, and the rate becomes 56 + 1.5 (L - 2) cycles a block for a loop of L cycles.
+
+The pipeline from the edge that presents the address is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - SRAM read, buffer select, alignment
+   * - 2
+     - horizontal interpolation
+   * - 3
+     - vertical interpolation and rounding
+   * - 4
+     - reference row select for each candidate row (a stage ahead of the differences), lane select, absolute differences
+   * - 5
+     - row sum
+   * - 6
+     - accumulate
+   * - 7 to 9
+     - argmin tree
+   * - 10
+     - merge with the pass's best, next center and clamp
+   * - 11
+     - address of the next step's first row, into the read register
+
+Stage 11 writes the read register, whose outputs drive the SRAM inputs through a decode only, and the SRAMs capture it at the next edge. We spend the one stage that the loop budget holds in reserve on that register, because the SRAMs sit in the corners, 60 to 90 um from the sequencer, and their inputs need hold buffers. A step's last read at cycle t is therefore followed by the next step's first read at t + 12 at the earliest. The specification allows 15. A slot takes its next search as soon as its last read has been issued, and the new search's first read can follow in the next cycle. Latency never depends on the data, because the row counts are fixed.
+
+The read port is busy 56 cycles of every block, which is the floor. The cycle model in ``model/`` measures the rate and the turnaround for both arbiters, with the slots starting together and apart, before the RTL.
+
+In integer steps lane (ky, kx) takes the eight aligned pixels at x = c + step (kx) and adds the row of the reference block that row r meets, r - (c + step (ky)), when it lies in 0..7. In fractional steps lane (ky, kx) takes the interpolated row of its own horizontal and vertical phase. The interpolator passes integer steps through with the same latency, so every step uses the same pipeline.
+
+Sizing
+------
+
+CAND_ROWS, the candidate rows per window pass, moves size most. The plan is 5 (25 lanes), and 3 to 5 are accepted. At 5 a block takes at most 72 cycles. Below 5 the integer steps take two passes, a block reads 67 rows, and the target is 90 cycles. CAND_ROWS is set at the first synthesis to come nearest 50,000 placed cells, and ``runs/`` records the count and the choice.
+
+.. list-table:: Cell estimate at CAND_ROWS = 5
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - fill port
+     - 3,000
+   * - window buffers
+     - 1,000
+   * - reference buffer
+     - 5,000
+   * - row aligner
+     - 3,500
+   * - interpolator
+     - 6,000
+   * - SAD lanes
+     - 16,000
+   * - argmin and sequencer
+     - 3,500
+   * - queues
+     - 1,000
+   * - register block
+     - 2,000
+   * - scan, clock tree, hold buffers, repair
+     - 8,000 to 10,000
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 841.7 ps (1.188 GHz, twice the 594 MHz pixel clock)
+     - 25 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 120 ps
+     - 8 ps
+   * - both, in ``shift`` mode
+     - 10 ns
+     - as above
+     - 8 ps
+
+There are two modes: ``func`` (``scan_en`` = 0, both clocks at speed) and ``shift`` (``scan_en`` = 1, both clocks at 10 ns). Every register resets synchronously, because ASAP7 scan flops have no asynchronous reset, and each reset pin passes a two-flop synchronizer of its own domain. Crossings between the domains use set_max_delay with a hold false path, never clock groups. OCV is 5% early and late. Setup is signed off at SS, hold at SS and FF.
+
+The register port never waits on the core. A handshake that runs by itself copies the core counters and buffer states into the ``cfg_clk`` domain, and the enable and the counter clear cross the other way through synchronizers.
+
+Clock gates (ICGx1, with SE on ``scan_en``) serve the lane accumulators of each slot, the reference entries and the write-data registers. The SRAMs, the clock gates and the synchronizers sit behind wrappers.
+
+Budgets
+-------
+
+North inputs arrive 380 ps after the clock and north outputs must leave 340 ps before the next edge, both measured from the mean clock arrival at the registers. That leaves 841.7 - 380 - 25 = 437 ps for an input path and 477 ps for an output path inside the block, so every north port is registered at the pin, ready signals included (skid buffers). Register-port signals have 1.6 ns each way in a 4 ns period.
+
+The SRAM's Liberty view is typical only (0.7 V, 25 C), with a 218 ps access. The kit's own flops are 1.32 to 1.43 times slower at SS than at TT, so the SDC derates the SRAM arcs by 1.4 at SS (about 305 ps) and 0.85 early and 1.1 late at FF. SRAM path figures are therefore estimates. The first pipeline stage gets about 841.7 - 305 - 25 = 510 ps for select and alignment.
+
+From window read to winner, each stage's worst register-to-register delay at SS must lie within 168 ps (20% of the period) of every other stage, so light stages are merged rather than padded.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle with its long edge north, where the texture unit abuts. The core is sized from the synthesized cell area at 54% utilization. From the estimate (about 6,500 um2 of cells and 6,224 um2 of SRAM) it is near 182 x 130 um, and the first synthesis sets the real figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+   * - north-west and south-west corners
+     - ``u_win0_left`` (MY) and ``u_win1_left`` (R180), pins facing east
+   * - north-east and south-east corners
+     - ``u_win0_right`` (R0) and ``u_win1_right`` (MX), pins facing west
+   * - west channel between the SRAMs
+     - register block and reset synchronizers, beside the west pins
+   * - north centre
+     - fill, instruction and result registers, sequencer, reference buffer
+   * - centre, at mid height
+     - buffer select and row aligner, between the SRAM pin edges
+   * - centre and south centre
+     - interpolator, lanes in candidate-row order, argmin tree in their middle
+
+Every pin of a fakeram7_64x256 (33.25 x 46.8 um) is on one 46.8 um edge on M4, with read data in its lowest 12.3 um, write data from 19.5 to 31.8 um, and address, enables and clock near the far end. The orientations turn every read-data span toward mid height, where the aligner takes 256 bits from each side: left halves from the west and right halves from the east. The fill bus reaches both columns through one write-data register copy per column. Each SRAM pin edge gets a channel of about 8 um with limited placement density for pin escape and the hold buffers that the 50 ps hold of the SRAM inputs needs.
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1/M2 rails, M5 and M6 straps (also over the SRAMs, whose supply pins are on M4) and wide M8 and M9 straps. It is fed at the GPU's bump sites on M9, one VDD and one VSS bump every 50 um each way. Static IR drop must stay under 3% per rail with 3 mW for each SRAM.
+
+The ``clk`` pin sits at mid height on the west edge. A trunk runs to the die centre and the tree builder works below it. The SRAM clock pins hang on the register tree, not a macro tree, so their hold stays near the flops'. Registers on port paths must stay within 30 ps of the mean clock arrival.
+
+Scan
+----
+
+Full scan uses ASAP7 scan flops, swapped in by an OpenDB script. They have only QN, so chains invert. There are eight chains stitched by location, seven on ``clk`` and one on ``cfg_clk``, so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage.
+
+Cells are LVT first (flops and clock buffers), with SLVT only where placed timing needs it (at most 35% of cells) and RVT where slack allows.
