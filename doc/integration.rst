@@ -1,0 +1,34 @@
+Integration notes
+=================
+
+Osoyoos-ME is placed in the texture unit with its north edge against the texture cache. These notes cover what the texture-unit integrator needs beyond the port list in :doc:`interface`.
+
+Views
+-----
+
+``make views`` builds the hand-off views from a clean checkout: the GDS, the LEF abstract, Liberty timing views at SS and FF, the gate-level netlist, the SPEF at both corners, the SDC of each mode and the pin order. The SRAM timing inside the block rests on a typical-only view derated by the flop ratio (see :doc:`plan`, Budgets), so the SRAM paths in every view are estimates.
+
+Placement and pins
+------------------
+
+The outline is a 1.4:1 rectangle with its long edge north. The fill, instruction and result pins sit on the north edge in the texture cache's port order, west to east, each bus LSB first, as ``flow/pin_order.txt`` lists them. Clocks, resets and the register port are on the west edge, with ``clk`` at mid height. Scan is on the south edge. Signals use M1 to M7 inside the block. M8 and M9 carry only power, so the integrator's routing over the block must stay off M8 and M9 except for the supply straps.
+
+Clocks and timing
+-----------------
+
+``clk`` runs at 1.188 GHz, twice the 594 MHz display pixel clock, and ``cfg_clk`` at 250 MHz, asynchronous to it. In shift mode both run at 10 ns. North inputs may arrive up to 380 ps after the clock, and north outputs are valid 340 ps before the next edge, both counted from the mean clock arrival at the port registers. The register port has 1.6 ns each way. Every north port goes straight into or out of a register, so the block adds no combinational path between ports.
+
+Fill order
+----------
+
+The fill bus is in order and the block cannot reorder it, so the cache must keep the two rules of :doc:`interface` (Fill): a window's reference blocks after its last beat, and every reference block of window N before the first beat of window N+2. Breaking the first rule with four reference blocks hangs the bus. Breaking the second hangs it as soon as window N+2 waits for the buffer of window N. The full-rate order is window N, its reference blocks in instruction order, then window N+1.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and synchronized inside, and each can be used alone. A core reset empties the block and keeps the register port alive. A register-port reset clears the enable and lets the searches in progress finish. Driver software sets ``CONTROL.enable`` after every register-port reset.
+
+Power
+-----
+
+The block is fed on M9 at the GPU's bump sites, one VDD and one VSS bump every 50 um each way. The static IR drop of 3% per rail applies to the block with its own grid, so the drop of the texture unit's grid down to the bumps must be budgeted apart from it, because the two add.
