@@ -20,7 +20,7 @@ The plan was reviewed before any design work, against the requirement alone, in 
    * - 2
      - Orders that kept rule 1, such as window N+2 ahead of the reference blocks of window N+1, left the slots idle for a whole 128-beat fill every window, giving 74 to 79 cycles a block.
      - medium
-     - The natural order (window N, its reference blocks, window N+1) is the full-rate order, and the sustained workload uses it.
+     - The natural order (window N, its reference blocks, window N+1) is the full-rate order, and the sustained workload uses it. Our cycle model puts that other order at 65 to 69 cycles a block at 5 candidate rows and 77 to 81 at 3, against 57 to 61 and 68 to 73 for the natural order.
      - bench ``workload`` (``FIGURE cycles_per_block``), cycle model (``runs/cycle_model.rst``)
    * - 3
      - Two slots that start in the same cycle stay in step under a plain alternating arbiter. Their turnarounds coincide and the rate is 56 + 1.5 (L - 2) cycles a block for a loop of L cycles, 72.5 at L = 13, so the three spare loop cycles of the first plan did not exist.
