@@ -245,7 +245,7 @@ Clock gates (ICGx1, with SE on ``scan_en``) serve the lane accumulators of each 
 Budgets
 -------
 
-North inputs arrive 380 ps after the clock and north outputs must leave 340 ps before the next edge, both measured from the mean clock arrival at the registers. That leaves 841.7 - 380 - 25 = 437 ps for an input path and 477 ps for an output path inside the block, so every north port is registered at the pin, ready signals included (skid buffers). Register-port signals have 1.6 ns each way in a 4 ns period.
+North inputs arrive 380 ps after the clock and north outputs must leave 340 ps before the next edge, both measured from the mean clock arrival at the registers. That leaves 841.7 - 380 - 25 = 437 ps for an input path and 477 ps for an output path inside the block, so every north port is registered at the pin, ready signals included (skid buffers). The one exception is ``result_ready``, which also steers the load of the result output registers through one multiplexer level, because a valid/ready source that acts on a delayed ready would send a result twice. That path has the full 437 ps. Register-port signals have 1.6 ns each way in a 4 ns period.
 
 The SRAM's Liberty view is typical only (0.7 V, 25 C), with a 218 ps access. The kit's own flops are 1.32 to 1.43 times slower at SS than at TT, so the SDC derates the SRAM arcs by 1.4 at SS (about 305 ps) and 0.85 early and 1.1 late at FF. SRAM path figures are therefore estimates. The first pipeline stage gets about 841.7 - 305 - 25 = 510 ps for select and alignment.
 
