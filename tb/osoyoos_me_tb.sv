@@ -1,0 +1,937 @@
+// Self-checking top-level testbench of osoyoos_me
+`timescale 1ns/1ps
+
+module osoyoos_me_tb;
+
+  // Register map
+  localparam logic [7:0] ADDR_ID       = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL  = 8'h04;
+  localparam logic [7:0] ADDR_STATUS   = 8'h08;
+  localparam logic [7:0] ADDR_BLOCKS   = 8'h10;
+  localparam logic [7:0] ADDR_BUSY     = 8'h14;
+  localparam logic [7:0] ADDR_BEATS    = 8'h18;
+  localparam logic [7:0] ADDR_STALLS   = 8'h1C;
+  localparam logic [7:0] ADDR_STEP_GAP = 8'h20;
+  localparam logic [31:0] ID_VALUE = 32'h4F4D0001;
+
+  localparam int FILL_DEPTH = 4096;
+  localparam int INSTR_DEPTH = 512;
+  localparam int STEP_GAP_MAX = 15;
+  localparam int STEP_GAP_MIN = 12;
+  localparam int ROWS_PER_BLOCK = 56;
+  localparam int SNAPSHOT_WAIT = 32;
+  localparam longint RUN_LIMIT = 400000;
+  localparam longint STUCK_LIMIT = 30000;
+
+  // Run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int max_cycles = 72;
+  real period_ns = 0.8417;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // cfg_clk starts at a seed-dependent phase and then drifts, since 4.0 ns is no multiple of clk
+  initial begin
+    int unsigned phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(0.137 + 0.311 * (phase_seed % 6));
+    forever #2.0 cfg_clk = ~cfg_clk;
+  end
+
+  // Design
+  logic fill_valid = 1'b0;
+  logic fill_ref = 1'b0;
+  logic [255:0] fill_data = '0;
+  logic fill_ready;
+  logic instr_valid = 1'b0;
+  logic [47:0] instr_data = '0;
+  logic instr_ready;
+  logic result_valid;
+  logic result_ready = 1'b0;
+  logic [47:0] result_data;
+  logic csr_req = 1'b0;
+  logic csr_we = 1'b0;
+  logic [7:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  osoyoos_me dut (.*);
+
+  // Failure and progress
+  longint cycle = 0;
+  longint cfg_cycle = 0;
+  longint last_progress = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge cfg_clk) cfg_cycle <= cfg_cycle + 1;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL (%s, clk cycle %0d, cfg_clk cycle %0d): %s", test_name, cycle, cfg_cycle, message);
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    if (cycle > RUN_LIMIT)
+      fail($sformatf("watchdog: run longer than %0d cycles", RUN_LIMIT));
+    if (cycle - last_progress > STUCK_LIMIT)
+      fail($sformatf("watchdog: no transfer for %0d cycles (fill %0d/%0d, instr %0d/%0d, results %0d/%0d)",
+                     STUCK_LIMIT, fill_next, fill_total, instr_next, instr_total, result_next, instr_total));
+  end
+
+  // Case data
+  logic [267:0] fill_mem [FILL_DEPTH];
+  logic [63:0] instr_mem [INSTR_DEPTH];
+  logic [47:0] result_mem [INSTR_DEPTH];
+  int fill_total = 0;
+  int instr_total = 0;
+  longint result_cycle [INSTR_DEPTH];
+
+  function automatic int fill_owner(int index);
+    return int'(fill_mem[index + 1][267:260]);
+  endfunction
+
+  function automatic int instr_owner(int index);
+    return int'(instr_mem[index + 1][55:48]);
+  endfunction
+
+  // Entries of the fill stream and of the instruction stream up to the end of a window
+  function automatic int fill_through(int window);
+    int count = 0;
+    for (int i = 0; i < fill_total; i++)
+      if (fill_owner(i) <= window) count = i + 1;
+    return count;
+  endfunction
+
+  function automatic int instr_through(int window);
+    int count = 0;
+    for (int i = 0; i < instr_total; i++)
+      if (instr_owner(i) <= window) count = i + 1;
+    return count;
+  endfunction
+
+  // Traffic state, owned by the drivers below
+  int fill_next = 0;
+  int instr_next = 0;
+  int result_next = 0;
+  int results_checked = 0;
+  bit fill_reoffer = 1'b0;
+  bit instr_reoffer = 1'b0;
+
+  // Traffic knobs, set by the test sequences
+  int fill_limit = 255;
+  int instr_limit = 255;
+  int fill_stop = FILL_DEPTH;
+  int fill_gap_pct = 0;
+  int instr_gap_pct = 0;
+  int stall_pct = 0;
+  bit traffic_idle = 1'b0;
+  bit result_hold = 1'b0;
+  bit result_open = 1'b0;
+  bit shuffle_knobs = 1'b0;
+
+  // Tallies of the whole run, and their values when the counters were last cleared
+  typedef struct {
+    longint beats;
+    longint results;
+    longint stalls;
+    longint at;
+  } tally_t;
+
+  longint beats_total = 0;
+  longint results_total = 0;
+  longint stalls_total = 0;
+  tally_t clear_early = '{0, 0, 0, 0};
+  tally_t clear_late = '{0, 0, 0, 0};
+
+  function automatic tally_t tally_now();
+    return '{beats_total, results_total, stalls_total, cycle};
+  endfunction
+
+  task automatic load_case(string name);
+    string base = {"tests/cases/", name};
+    foreach (fill_mem[i]) fill_mem[i] = '0;
+    foreach (instr_mem[i]) instr_mem[i] = '0;
+    foreach (result_mem[i]) result_mem[i] = '0;
+    $readmemh({base, ".fill.hex"}, fill_mem);
+    $readmemh({base, ".instr.hex"}, instr_mem);
+    $readmemh({base, ".result.hex"}, result_mem);
+    fill_total = int'(fill_mem[0][31:0]);
+    instr_total = int'(instr_mem[0][31:0]);
+    if (fill_total < 128 || fill_total >= FILL_DEPTH || instr_total < 1 || instr_total >= INSTR_DEPTH
+        || int'(result_mem[0][31:0]) != instr_total)
+      fail($sformatf("case %s could not be read (%0d beats, %0d instructions)", name, fill_total, instr_total));
+    fill_next = 0;
+    instr_next = 0;
+    result_next = 0;
+    fill_reoffer = 1'b1;
+    instr_reoffer = 1'b1;
+    $display("case %s: %0d fill beats, %0d instructions", name, fill_total, instr_total);
+  endtask
+
+  // Reset edge bookkeeping: edge 1 is the first rising edge after a pin change
+  logic rst_sampled = 1'b0;
+  logic cfg_rst_sampled = 1'b0;
+  int core_edge = 0;
+  int cfg_edge = 0;
+  bit core_checks_on = 1'b0;
+  bit cfg_checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    core_edge <= core_edge_now();
+    rst_sampled <= rst_n;
+    if (!rst_n && core_edge_now() >= 3) core_checks_on <= 1'b1;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_edge <= cfg_edge_now();
+    cfg_rst_sampled <= cfg_rst_n;
+    if (!cfg_rst_n && cfg_edge_now() >= 3) cfg_checks_on <= 1'b1;
+  end
+
+  // Both are meant for blocks that run at the rising edge and see the values before it
+  function automatic int core_edge_now();
+    return rst_n != rst_sampled ? 1 : core_edge + 1;
+  endfunction
+
+  function automatic int cfg_edge_now();
+    return cfg_rst_n != cfg_rst_sampled ? 1 : cfg_edge + 1;
+  endfunction
+
+  function automatic bit core_closed();
+    return (!rst_n && core_edge_now() >= 3) || (rst_n && core_edge_now() <= 2);
+  endfunction
+
+  function automatic bit cfg_closed();
+    return (!cfg_rst_n && cfg_edge_now() >= 3) || (cfg_rst_n && cfg_edge_now() <= 3);
+  endfunction
+
+  task automatic set_rst_n(bit level);
+    @(negedge clk);
+    #(period_ns / 8.0);
+    rst_n = level;
+  endtask
+
+  task automatic set_cfg_rst_n(bit level);
+    @(negedge cfg_clk);
+    #0.5;
+    cfg_rst_n = level;
+  endtask
+
+  // Fill driver
+  always @(posedge clk) begin
+    if (fill_valid && fill_ready) begin
+      fill_next++;
+      beats_total++;
+      last_progress = cycle;
+    end
+    if (fill_reoffer || !fill_valid || fill_ready) begin
+      fill_reoffer = 1'b0;
+      if (fill_next < fill_total && fill_next < fill_stop && fill_owner(fill_next) <= fill_limit
+          && !traffic_idle && $urandom_range(99) >= fill_gap_pct) begin
+        fill_valid <= 1'b1;
+        fill_ref <= fill_mem[fill_next + 1][256];
+        fill_data <= fill_mem[fill_next + 1][255:0];
+      end else begin
+        fill_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Instruction driver
+  always @(posedge clk) begin
+    if (instr_valid && instr_ready) begin
+      instr_next++;
+      last_progress = cycle;
+    end
+    if (instr_reoffer || !instr_valid || instr_ready) begin
+      instr_reoffer = 1'b0;
+      if (instr_next < instr_total && instr_owner(instr_next) <= instr_limit
+          && !traffic_idle && $urandom_range(99) >= instr_gap_pct) begin
+        instr_valid <= 1'b1;
+        instr_data <= instr_mem[instr_next + 1][47:0];
+      end else begin
+        instr_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Result receiver and checker
+  function automatic string result_text(logic [47:0] value);
+    return $sformatf("mv (%0d, %0d) sad %0d tag %0d block %0d reserved %h",
+                     $signed(value[8:0]), $signed(value[17:9]), value[31:18], value[39:32], value[43:40],
+                     value[47:44]);
+  endfunction
+
+  always @(posedge clk) begin
+    if (result_valid && result_ready) begin
+      if (result_next >= instr_total)
+        fail($sformatf("result with no instruction outstanding: %s", result_text(result_data)));
+      else if (result_data != result_mem[result_next + 1])
+        fail($sformatf("result %0d differs from the model: got %s, model %s", result_next,
+                       result_text(result_data), result_text(result_mem[result_next + 1])));
+      result_cycle[result_next] = cycle;
+      result_next++;
+      results_checked++;
+      results_total++;
+      last_progress = cycle;
+    end
+    if (result_valid && !result_ready && core_checks_on && !core_closed())
+      stalls_total++;
+    result_ready <= core_checks_on
+                    && (result_open || (!result_hold && !traffic_idle && $urandom_range(99) >= stall_pct));
+  end
+
+  // Port rules of the core domain
+  bit fill_stalled = 1'b0;
+  bit instr_stalled = 1'b0;
+  bit result_stalled = 1'b0;
+  logic [256:0] fill_held;
+  logic [47:0] instr_held;
+  logic [47:0] result_held;
+
+  always @(posedge clk) begin
+    if (core_checks_on) begin
+      if (core_closed())
+        assert (!fill_ready && !instr_ready && !result_valid)
+          else fail($sformatf("handshake open at edge %0d after core reset %s: fill_ready %b instr_ready %b result_valid %b",
+                              core_edge_now(), rst_n ? "release" : "assertion", fill_ready, instr_ready, result_valid));
+      else begin
+        assert (!result_stalled || (result_valid && result_data == result_held))
+          else fail("result_valid dropped or result_data changed while stalled");
+        assert (!fill_stalled || (fill_valid && {fill_ref, fill_data} == fill_held))
+          else fail("bench changed a stalled fill beat");
+        assert (!instr_stalled || (instr_valid && instr_data == instr_held))
+          else fail("bench changed a stalled instruction");
+        assert (!result_valid || result_data[47:44] == 4'd0)
+          else fail($sformatf("reserved result bits set: %s", result_text(result_data)));
+      end
+
+      // edge 3 after release is the first that can take a transfer
+      if (rst_n && core_edge_now() == 3)
+        assert ((!fill_valid || fill_ready) && (!instr_valid || instr_ready))
+          else fail("transfer offered before core reset release not taken at edge 3");
+    end
+    fill_stalled = fill_valid && !fill_ready;
+    instr_stalled = instr_valid && !instr_ready;
+    result_stalled = result_valid && !result_ready;
+    fill_held = {fill_ref, fill_data};
+    instr_held = instr_data;
+    result_held = result_data;
+  end
+
+  // Register port rules
+  bit last_ack = 1'b0;
+  bit last_req = 1'b0;
+  bit last_we = 1'b0;
+
+  int ack_edge = 0;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_checks_on) begin
+      assert (!csr_ack || !cfg_closed())
+        else fail($sformatf("csr_ack at edge %0d after register-port reset %s", cfg_edge_now(),
+                            cfg_rst_n ? "release" : "assertion"));
+      assert (!csr_ack || !last_ack) else fail("csr_ack high for two cycles");
+      assert (!csr_ack || (last_req && !last_ack)) else fail("csr_ack with no request sampled");
+      assert (csr_ack || csr_rdata == 0) else fail($sformatf("csr_rdata %h outside an acknowledge", csr_rdata));
+      assert (!csr_ack || !last_we || csr_rdata == 0) else fail($sformatf("csr_rdata %h for a write", csr_rdata));
+    end
+    if (csr_ack) begin
+      ack_edge <= cfg_rst_n ? cfg_edge_now() : -cfg_edge_now();
+      last_progress = cycle;
+    end
+    last_ack = csr_ack;
+    last_req = csr_req;
+    last_we = csr_we;
+  end
+
+  // Register accesses, each started at a rising edge of cfg_clk
+  time csr_done_at = 0;
+  int csr_edges = 0;
+
+  task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input bit across_reset = 1'b0);
+    if ($time != csr_done_at) @(posedge cfg_clk);
+    csr_req <= 1'b1;
+    csr_we <= write;
+    csr_addr <= address;
+    csr_wdata <= wdata;
+    csr_edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      csr_edges++;
+      if (csr_edges > 400) fail($sformatf("no csr_ack for address %h", address));
+    end while (!csr_ack);
+    rdata = csr_rdata;
+    csr_req <= 1'b0;
+    csr_we <= 1'b0;
+    csr_addr <= '0;
+    csr_wdata <= '0;
+    csr_done_at = $time;
+    if (!across_reset && csr_edges != 2)
+      fail($sformatf("access to %h acknowledged %0d edges after the request, expected 2", address, csr_edges));
+  endtask
+
+  task automatic csr_write(logic [7:0] address, logic [31:0] wdata);
+    logic [31:0] unused;
+    csr_access(1'b1, address, wdata, unused);
+  endtask
+
+  task automatic csr_read(logic [7:0] address, output logic [31:0] rdata);
+    csr_access(1'b0, address, '0, rdata);
+  endtask
+
+  task automatic csr_expect(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    csr_read(address, value);
+    if (value != expected) fail($sformatf("%s: read %h from %h, expected %h", what, value, address, expected));
+  endtask
+
+  task automatic set_enable(bit enable);
+    csr_write(ADDR_CONTROL, {31'd0, enable});
+  endtask
+
+  task automatic clear_counters(bit enable);
+    csr_write(ADDR_CONTROL, {30'd0, 1'b1, enable});
+    forget_tallies();
+  endtask
+
+  // Waits
+  task automatic clk_wait(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic cfg_wait(int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
+  task automatic wait_results(int count);
+    while (result_next < count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    wait_results(instr_total);
+    cfg_wait(SNAPSHOT_WAIT);
+  endtask
+
+  // Random traffic shape, renewed every few hundred cycles
+  longint next_shuffle = 0;
+
+  always @(posedge clk) begin
+    if (shuffle_knobs && cycle >= next_shuffle) begin
+      next_shuffle = cycle + $urandom_range(600, 150);
+      traffic_idle <= $urandom_range(9) == 0;
+      fill_gap_pct = $urandom_range(3) == 0 ? 0 : $urandom_range(70);
+      instr_gap_pct = $urandom_range(3) == 0 ? 0 : $urandom_range(70);
+      stall_pct = $urandom_range(3) == 0 ? 0 : $urandom_range(85);
+    end
+  end
+
+  task automatic light_pressure();
+    fill_gap_pct = 10;
+    instr_gap_pct = 10;
+    stall_pct = 25;
+  endtask
+
+  task automatic no_pressure();
+    fill_gap_pct = 0;
+    instr_gap_pct = 0;
+    stall_pct = 0;
+  endtask
+
+  // Counters against the bench's own tallies, with the traffic stopped. A clear that met
+  // traffic leaves each count between the tallies from the write and from 8 cfg_clk cycles later.
+  task automatic check_counters(string when);
+    logic [31:0] blocks, busy, beats, stalls, step_gap;
+    bit live = clear_early != clear_late;
+    longint results_high = results_total - clear_early.results;
+    longint results_low = results_total - clear_late.results;
+    longint beats_high = beats_total - clear_early.beats;
+    longint beats_low = beats_total - clear_late.beats;
+    longint stalls_high = stalls_total - clear_early.stalls;
+    longint stalls_low = stalls_total - clear_late.stalls;
+    longint span = cycle - clear_early.at;
+    longint busy_floor = ROWS_PER_BLOCK * (live ? (results_low > 2 ? results_low - 2 : 0) : results_low);
+    csr_read(ADDR_BLOCKS, blocks);
+    csr_read(ADDR_BUSY, busy);
+    csr_read(ADDR_BEATS, beats);
+    csr_read(ADDR_STALLS, stalls);
+    csr_read(ADDR_STEP_GAP, step_gap);
+    $display("counters %s: BLOCKS %0d BUSY %0d BEATS %0d STALLS %0d STEP_GAP %0d (bench: %0d..%0d results, %0d..%0d beats, %0d..%0d stalls, %0d cycles)",
+             when, blocks, busy, beats, stalls, step_gap, results_low, results_high, beats_low, beats_high,
+             stalls_low, stalls_high, span);
+    if (blocks > results_high || blocks < (live ? results_low - 8 : results_low))
+      fail($sformatf("BLOCKS %0d, expected %0d..%0d", blocks, results_low, results_high));
+    if (beats > beats_high || beats < beats_low)
+      fail($sformatf("BEATS %0d, expected %0d..%0d", beats, beats_low, beats_high));
+    if (stalls > stalls_high || stalls < stalls_low)
+      fail($sformatf("STALLS %0d, expected %0d..%0d", stalls, stalls_low, stalls_high));
+    if (busy < busy_floor || busy > span || (results_high == 0 && busy != 0))
+      fail($sformatf("BUSY %0d implausible for %0d searches in %0d cycles", busy, results_high, span));
+    if (step_gap > STEP_GAP_MAX) fail($sformatf("STEP_GAP %0d above %0d", step_gap, STEP_GAP_MAX));
+    if (results_low > (live ? 2 : 0) && step_gap < STEP_GAP_MIN)
+      fail($sformatf("STEP_GAP %0d below the pipeline's %0d", step_gap, STEP_GAP_MIN));
+    if (results_high == 0 && step_gap != 0) fail($sformatf("STEP_GAP %0d with no search", step_gap));
+  endtask
+
+  task automatic forget_tallies();
+    clear_early = tally_now();
+    clear_late = clear_early;
+  endtask
+
+  // Clear with traffic running. The write is performed one edge before its acknowledge is
+  // seen, so 7 more edges reach the 8 cfg_clk cycles that the clear may take.
+  task automatic clear_live();
+    tally_t before_write = tally_now();
+    csr_write(ADDR_CONTROL, 32'h3);
+    cfg_wait(7);
+    clear_early = before_write;
+    clear_late = tally_now();
+  endtask
+
+  // Final figure and verdict
+  task automatic finish_run();
+    logic [31:0] step_gap;
+    shuffle_knobs = 1'b0;
+    traffic_idle = 1'b0;
+    result_hold = 1'b0;
+    no_pressure();
+    wait_quiet();
+    if (fill_next != fill_total || instr_next != instr_total) fail("traffic left over at the end");
+    check_counters("at the end");
+    expect_status(32'h0, "both buffers empty at the end");
+    csr_read(ADDR_STEP_GAP, step_gap);
+    $display("FIGURE step_gap %0d", step_gap);
+    $display("results checked: %0d", results_checked);
+    if (results_checked == 0) fail("no result checked");
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic set_limit(int window);
+    fill_limit = window;
+    instr_limit = window;
+  endtask
+
+  task automatic expect_status(logic [31:0] expected, string what);
+    logic [31:0] value;
+    csr_read(ADDR_STATUS, value);
+    if ({value[31:5], value[3:0]} != {expected[31:5], expected[3:0]})
+      fail($sformatf("%s: STATUS %h, expected %h apart from core_reset_seen", what, value, expected));
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    longint first = -1, last = 0;
+    int count = 0, cycles_per_block;
+    load_case("workload");
+    no_pressure();
+    set_enable(1'b1);
+    wait_results(instr_total);
+    for (int i = 0; i < instr_total; i++)
+      if (instr_owner(i) >= 1) begin
+        if (first < 0) first = result_cycle[i];
+        last = result_cycle[i];
+        count++;
+      end
+    cycles_per_block = int'((last - first + count - 2) / (count - 1));
+    $display("FIGURE cycles_per_block %0d", cycles_per_block);
+    if (cycles_per_block > max_cycles)
+      fail($sformatf("%0d cycles per block, limit %0d", cycles_per_block, max_cycles));
+  endtask
+
+  task automatic run_shuffled(string name);
+    load_case(name);
+    set_enable(1'b1);
+    shuffle_knobs = 1'b1;
+    wait_results(instr_total / 2);
+    clear_live();
+    wait_results(instr_total);
+  endtask
+
+  task automatic run_plain(string name);
+    load_case(name);
+    light_pressure();
+    set_enable(1'b1);
+    wait_results(instr_total);
+  endtask
+
+  // Latency depends only on the traffic, so every pair comes out on the same schedule
+  task automatic run_together();
+    logic [31:0] step_gap;
+    longint enabled_at, first_latency, spacing;
+    longint latency_low = 0, latency_high = 0, spacing_seen = -1;
+    int windows;
+    set_limit(0);
+    load_case("together");
+    no_pressure();
+    windows = instr_owner(instr_total - 1) + 1;
+    for (int window = 0; window < windows; window++) begin
+      set_enable(1'b0);
+      cfg_wait(8);
+      set_limit(window);
+      while (fill_next < fill_through(window) || instr_next < instr_through(window)) @(posedge clk);
+      cfg_wait(SNAPSHOT_WAIT);
+      expect_status(window % 2 ? 32'h8 : 32'h2, "window complete before the enable");
+      if (result_next != instr_through(window - 1)) fail("search started with the enable cleared");
+      set_enable(1'b1);
+      enabled_at = cycle;
+      wait_results(instr_through(window));
+      cfg_wait(SNAPSHOT_WAIT);
+      csr_read(ADDR_STEP_GAP, step_gap);
+      first_latency = result_cycle[result_next - 2] - enabled_at;
+      spacing = result_cycle[result_next - 1] - result_cycle[result_next - 2];
+      $display("window %0d: results %0d and %0d cycles after the enable, STEP_GAP %0d", window,
+               first_latency, first_latency + spacing, step_gap);
+      if (step_gap > STEP_GAP_MAX || step_gap < STEP_GAP_MIN)
+        fail($sformatf("STEP_GAP %0d after two searches started together", step_gap));
+      if (window == 0) begin
+        latency_low = first_latency;
+        latency_high = first_latency;
+        spacing_seen = spacing;
+      end
+      latency_low = first_latency < latency_low ? first_latency : latency_low;
+      latency_high = first_latency > latency_high ? first_latency : latency_high;
+
+      // the enable crosses a synchronizer from an acknowledge that drifts against clk
+      if (spacing != spacing_seen || latency_high - latency_low > 2)
+        fail($sformatf("result timing depends on the data: latency %0d..%0d, spacing %0d and %0d",
+                       latency_low, latency_high, spacing_seen, spacing));
+    end
+  endtask
+
+  task automatic run_drain();
+    int windows;
+    set_limit(0);
+    load_case("drain");
+    light_pressure();
+    set_enable(1'b1);
+    windows = instr_owner(instr_total - 1) + 1;
+    for (int window = 0; window < windows; window++) begin
+      set_limit(window);
+      wait_results(instr_through(window));
+      if (fill_next != fill_through(window) || instr_next != instr_through(window))
+        fail($sformatf("drained window %0d left traffic behind: fill %0d of %0d, instructions %0d of %0d", window, fill_next, fill_through(window), instr_next, instr_through(window)));
+      cfg_wait(SNAPSHOT_WAIT);
+      expect_status(32'h0, $sformatf("both buffers empty after window %0d drained", window));
+      clk_wait($urandom_range(300, 20));
+    end
+    set_limit(255);
+  endtask
+
+  // With the enable cleared, results stop after those started and the queue fills
+  task automatic check_stopped(int results_before, string what);
+    int after, pending;
+    longint ready_high = 0;
+    clk_wait(900);
+    after = result_next - results_before;
+    if (after > 4) fail($sformatf("%s: %0d results after the enable fell", what, after));
+    for (int i = 0; i < 1500; i++) begin
+      @(posedge clk);
+      if (instr_ready && i >= 500) ready_high++;
+    end
+    if (result_next != results_before + after) fail($sformatf("%s: a search started with the enable cleared", what));
+    pending = instr_next - result_next;
+    $display("%s: %0d results after the enable fell, %0d instructions held", what, after, pending);
+    if (instr_next < instr_total && (ready_high != 0 || pending < 4 || pending > 6))
+      fail($sformatf("%s: instr_ready high %0d cycles with %0d instructions held", what, ready_high, pending));
+  endtask
+
+  task automatic wait_result_edge();
+    do @(posedge clk); while (!(result_valid && result_ready));
+  endtask
+
+  task automatic run_enable();
+    int stopped_at;
+    load_case("enable");
+    no_pressure();
+    set_enable(1'b1);
+    wait_results(8);
+    wait_result_edge();
+    set_enable(1'b0);
+    stopped_at = result_next;
+    check_stopped(stopped_at, "enable cleared");
+    set_enable(1'b1);
+    clk_wait(400);
+    if (result_next == stopped_at) fail("no result after the enable was set again");
+
+    // short pause inside the next window
+    wait_results(30);
+    set_enable(1'b0);
+    cfg_wait(40);
+    set_enable(1'b1);
+    wait_results(instr_total);
+  endtask
+
+  // Tallies at each cfg_clk edge, to bound the snapshot read during a core reset
+  longint results_by_cfg [64];
+  longint beats_by_cfg [64];
+
+  always @(posedge cfg_clk) begin
+    results_by_cfg[cfg_cycle % 64] = results_total;
+    beats_by_cfg[cfg_cycle % 64] = beats_total - clear_late.beats;
+  end
+
+  // Core reset with transfers offered on every port around both edges; the next stream is
+  // put on the ports during the reset so that edge 3 after release can take it
+  task automatic core_reset_mid_traffic(string next_case, bit read_registers);
+    logic [31:0] value;
+    longint oldest, oldest_beats;
+    no_pressure();
+    result_open = 1'b1;
+    oldest = results_by_cfg[(cfg_cycle - 18) % 64] - clear_late.results;
+    oldest_beats = beats_by_cfg[(cfg_cycle - 18) % 64];
+    set_rst_n(1'b0);
+    fork
+      begin
+        clk_wait(12);
+        load_case(next_case);
+      end
+      if (read_registers) begin
+        csr_expect(ADDR_CONTROL, 32'h1, "enable kept during core reset");
+        cfg_wait(20);
+        csr_read(ADDR_STATUS, value);
+        if (!value[4]) fail("STATUS.core_reset_seen not set during core reset");
+        // no transfer happens from edge 3 on, so the tallies now include all before the reset
+        csr_read(ADDR_BLOCKS, value);
+        $display("BLOCKS during the reset %0d, results %0d..%0d", value, oldest, results_total - clear_late.results);
+        if (value < oldest || value > results_total - clear_late.results + 8)
+          fail($sformatf("BLOCKS %0d during core reset is not the last snapshot", value));
+        csr_read(ADDR_BEATS, value);
+        $display("BEATS during the reset %0d, beats %0d..%0d", value, oldest_beats, beats_total - clear_late.beats);
+        if (value < oldest_beats || value > beats_total - clear_late.beats)
+          fail($sformatf("BEATS %0d during core reset is not the last snapshot", value));
+      end
+    join
+    cfg_wait(10);
+    set_rst_n(1'b1);
+    forget_tallies();
+    clk_wait(4);
+    if (fill_next == 0 || instr_next == 0) fail("no transfer in the first cycle after core reset");
+    result_open = 1'b0;
+    light_pressure();
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    load_case("reset_core_pre");
+    light_pressure();
+    set_enable(1'b1);
+
+    // first reset while window 3 fills, so a window count kept over the reset would pick buffer 1
+    while (fill_next < fill_through(2) + 40) @(posedge clk);
+    do @(posedge clk); while (!(fill_valid && fill_ready));
+    $display("core reset with %0d results received, fill at beat %0d of window %0d", result_next,
+             fill_next, fill_owner(fill_next));
+    core_reset_mid_traffic("reset_core", 1'b1);
+
+    // second reset while window 1 searches, so an issue side kept on buffer 1 would show
+    wait_results(instr_through(0) + 1);
+    wait_result_edge();
+    $display("core reset with %0d results received, searching window %0d", result_next, instr_owner(result_next));
+    core_reset_mid_traffic("reset_core", 1'b0);
+    wait_results(instr_total);
+
+    cfg_wait(SNAPSHOT_WAIT);
+    csr_read(ADDR_STATUS, value);
+    if (!value[4]) fail("STATUS.core_reset_seen lost after core reset");
+    csr_write(ADDR_STATUS, 32'h10);
+    csr_read(ADDR_STATUS, value);
+    if (value[4]) fail("STATUS.core_reset_seen not cleared by writing 1");
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] value;
+    int stopped_at;
+
+    // a core reset alone sets core_reset_seen, the register-port reset clears it
+    set_rst_n(1'b0);
+    cfg_wait(10);
+    set_rst_n(1'b1);
+    cfg_wait(SNAPSHOT_WAIT);
+    csr_read(ADDR_STATUS, value);
+    if (!value[4]) fail("STATUS.core_reset_seen not set by a core reset");
+    forget_tallies();
+
+    load_case("reset_cfg");
+    no_pressure();
+    set_enable(1'b1);
+    wait_results(10);
+    wait_result_edge();
+    stopped_at = result_next;
+
+    // a read raised after edge 1 is held across the reset and taken at edge 3 after release
+    set_cfg_rst_n(1'b0);
+    @(posedge cfg_clk);
+    csr_done_at = $time;
+    fork
+      begin
+        csr_access(1'b0, ADDR_CONTROL, '0, value, 1'b1);
+        #1;
+        if (ack_edge != 4) fail($sformatf("read held across the reset acknowledged at edge %0d", ack_edge - 1));
+        if (value != 0) fail($sformatf("CONTROL %h after register-port reset", value));
+      end
+      begin
+        cfg_wait(12);
+        set_cfg_rst_n(1'b1);
+      end
+    join
+    csr_read(ADDR_STATUS, value);
+    if (value[4]) fail("STATUS.core_reset_seen survived the register-port reset");
+    check_stopped(stopped_at, "register-port reset");
+    set_enable(1'b1);
+    wait_results(stopped_at + 24);
+
+    // a write raised after release is performed once, at edge 3
+    set_cfg_rst_n(1'b0);
+    cfg_wait(6);
+    set_cfg_rst_n(1'b1);
+    @(posedge cfg_clk);
+    csr_done_at = $time;
+    csr_access(1'b1, ADDR_CONTROL, 32'h1, value, 1'b1);
+    #1;
+    if (ack_edge != 4) fail($sformatf("write raised after release acknowledged at edge %0d", ack_edge - 1));
+    csr_expect(ADDR_CONTROL, 32'h1, "enable written across the reset");
+    wait_results(instr_total);
+  endtask
+
+  task automatic run_registers();
+    int stall_target = 1100;
+    int first_window;
+
+    // identity, reset values and the address decode
+    csr_expect(ADDR_ID, ID_VALUE, "ID");
+    csr_expect(ADDR_ID | 8'h3, ID_VALUE, "ID with low address bits");
+    csr_write(ADDR_STATUS, 32'h10);
+    csr_expect(ADDR_STATUS, 32'h0, "STATUS after reset");
+    csr_expect(ADDR_CONTROL, 32'h0, "CONTROL after reset");
+    csr_expect(ADDR_BLOCKS, 0, "BLOCKS after reset");
+    csr_expect(ADDR_BUSY, 0, "BUSY after reset");
+    csr_expect(ADDR_BEATS, 0, "BEATS after reset");
+    csr_expect(ADDR_STALLS, 0, "STALLS after reset");
+    csr_expect(ADDR_STEP_GAP, 0, "STEP_GAP after reset");
+    for (int address = 8'h0C; address < 256; address += 4)
+      if (address == 8'h0C || address >= 8'h24) begin
+        csr_write(8'(address), 32'hFFFF_FFFF);
+        csr_expect(8'(address), 32'h0, "unmapped address");
+      end
+    csr_expect(ADDR_CONTROL, 32'h0, "CONTROL after unmapped writes");
+    csr_write(ADDR_STATUS, 32'hFFFF_FFEF);
+    csr_expect(ADDR_STATUS, 32'h0, "STATUS after writing its read-only bits");
+    csr_write(ADDR_CONTROL | 8'h2, 32'h1);
+    csr_expect(ADDR_CONTROL | 8'h1, 32'h1, "CONTROL written with low address bits");
+    csr_write(ADDR_CONTROL, 32'h3);
+    csr_expect(ADDR_CONTROL, 32'h1, "CONTROL.clear reads 0");
+    csr_write(ADDR_CONTROL, 32'h0);
+    csr_expect(ADDR_CONTROL, 32'h0, "CONTROL cleared");
+    csr_write(ADDR_ID, 32'h0);
+    csr_expect(ADDR_ID, ID_VALUE, "ID after a write");
+
+    // buffer states while the windows fill, with the enable cleared
+    fill_stop = 64;
+    set_limit(0);
+    load_case("registers");
+    forget_tallies();
+    first_window = fill_through(0);
+    while (fill_next < 64) @(posedge clk);
+    cfg_wait(SNAPSHOT_WAIT);
+    csr_expect(ADDR_STATUS, 32'h1, "buffer 0 filling");
+    fill_stop = first_window;
+    while (fill_next < first_window) @(posedge clk);
+    cfg_wait(SNAPSHOT_WAIT);
+    csr_expect(ADDR_STATUS, 32'h2, "buffer 0 full");
+    fill_limit = 1;
+    fill_stop = first_window + 20;
+    while (fill_next < fill_stop) @(posedge clk);
+    cfg_wait(SNAPSHOT_WAIT);
+    csr_expect(ADDR_STATUS, 32'h6, "buffer 0 full, buffer 1 filling");
+    fill_stop = first_window + 128;
+    while (fill_next < fill_stop) @(posedge clk);
+    cfg_wait(SNAPSHOT_WAIT);
+    csr_expect(ADDR_STATUS, 32'hA, "both buffers full");
+    if (result_next != 0) fail("search started with the enable cleared");
+
+    // searches of window 0 with a known stall count
+    fill_stop = FILL_DEPTH;
+    result_hold = 1'b1;
+    set_enable(1'b1);
+    do @(posedge clk); while (!result_valid);
+    while (stalls_total - clear_early.stalls < stall_target) @(posedge clk);
+    result_hold = 1'b0;
+    wait_results(instr_through(0));
+    cfg_wait(SNAPSHOT_WAIT);
+    csr_expect(ADDR_STATUS, 32'h8, "buffer 0 released, buffer 1 full");
+    instr_limit = 1;
+    stall_pct = 40;
+    wait_results(instr_through(1));
+    cfg_wait(SNAPSHOT_WAIT);
+    csr_expect(ADDR_STATUS, 32'h0, "both buffers released");
+    check_counters("after two windows");
+
+    // counter clear, then back-to-back requests
+    clear_counters(1'b1);
+    cfg_wait(8 + SNAPSHOT_WAIT);
+    check_counters("after clear");
+    csr_expect(ADDR_CONTROL, 32'h1, "CONTROL after clear");
+    csr_write(ADDR_CONTROL, 32'h0);
+    csr_write(ADDR_CONTROL, 32'h1);
+    csr_expect(ADDR_CONTROL, 32'h1, "back-to-back write then read");
+    csr_expect(ADDR_ID, ID_VALUE, "back-to-back ID");
+    csr_expect(ADDR_STATUS, 32'h0, "back-to-back STATUS");
+
+    // the last window, read back no later than the snapshot's age allows
+    set_limit(255);
+    wait_results(instr_total);
+    cfg_wait(16);
+    csr_expect(ADDR_BLOCKS, instr_total - instr_through(1), "BLOCKS 16 cfg_clk cycles after the last result");
+    csr_expect(ADDR_BEATS, fill_total - fill_through(1), "BEATS 16 cfg_clk cycles after the last result");
+  endtask
+
+  // Sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+
+    // power-up: both resets, released apart from the clock edges
+    cfg_wait(8);
+    set_rst_n(1'b1);
+    set_cfg_rst_n(1'b1);
+    cfg_wait(6);
+    forget_tallies();
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_shuffled("random");
+      "edges": run_plain("edges");
+      "ties": run_plain("ties");
+      "order": run_shuffled("order");
+      "together": run_together();
+      "drain": run_drain();
+      "enable": run_enable();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
