@@ -185,7 +185,7 @@ In integer steps lane (ky, kx) takes the eight aligned pixels at x = c + step (k
 Sizing
 ------
 
-CAND_ROWS, the candidate rows per window pass, moves size most. The plan is 5 (25 lanes), and 3 to 5 are accepted. At 5 a block takes at most 72 cycles. Below 5 the integer steps take two passes, a block reads 67 rows, and the target is 90 cycles. CAND_ROWS is set at the first synthesis to come nearest 50,000 placed cells, and ``runs/`` records the count and the choice.
+CAND_ROWS, the candidate rows per window pass, moves size most. The plan is 5 (25 lanes), and 3 to 5 are accepted. At 5 a block takes at most 72 cycles. Below 5 the integer steps take two passes, a block reads 67 rows, and the target is 90 cycles. CAND_ROWS is set at the first synthesis to come nearest 50,000 placed cells. The first synthesis gave 53,938 cells at 5 rows, 48,849 at 4 and 44,062 at 3, so with 8,000 to 10,000 cells of implementation on top we chose 3 (``runs/cand_rows.rst``). At 3 rows a block reads 67 rows and the sustained rate is 70 cycles a block.
 
 .. list-table:: Cell estimate at CAND_ROWS = 5
    :header-rows: 1

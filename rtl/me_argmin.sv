@@ -3,7 +3,7 @@
 // that hold no candidate are forced to the largest key. The first stage comes after the
 // accumulator select in the lanes, so it folds pairs only, and the next two fold up to four.
 module me_argmin #(
-  parameter int CAND_ROWS = 5
+  parameter int CAND_ROWS = 3
 ) (
   input  logic                          clk,
   input  logic [5*CAND_ROWS-1:0][13:0]  lane_sad,

@@ -1,6 +1,6 @@
 // Reference row select for each candidate row, one stage ahead of the differences.
 module me_ref_rows #(
-  parameter int CAND_ROWS = 5
+  parameter int CAND_ROWS = 3
 ) (
   input  logic                       clk,
   input  logic [1535:0]              ref_data,

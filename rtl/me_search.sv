@@ -4,7 +4,7 @@
 // end of a step returns the next center to the slot, twelve cycles after the step's last
 // read, and the merge of step 4 writes the result.
 module me_search #(
-  parameter int CAND_ROWS = 5
+  parameter int CAND_ROWS = 3
 ) (
   input  logic          clk,
   input  logic          rst,

@@ -5,7 +5,7 @@
 // until the merge hands back its next center, which the slot turns into the next row
 // address in the following cycle.
 module me_sequencer #(
-  parameter int CAND_ROWS = 5
+  parameter int CAND_ROWS = 3
 ) (
   input  logic            clk,
   input  logic            rst,

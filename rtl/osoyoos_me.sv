@@ -1,7 +1,7 @@
 // Osoyoos-ME motion-search sampler, top level
 
 module osoyoos_me #(
-    parameter int CAND_ROWS = 5
+    parameter int CAND_ROWS = 3
 ) (
     input  logic         clk,
     input  logic         rst_n,
