@@ -284,7 +284,7 @@ Each reset pin passes a two-flop synchronizer in its own domain and then resets 
 
 A core reset (``rst_n``) alone empties both window buffers, the reference buffer, the instruction and result queues and both search slots, restarts the window count at 0, and clears the counters. Anything in flight is lost. The register port keeps working. Reads during the reset return the last snapshot taken before it, and ``STATUS.core_reset_seen`` is set. ``CONTROL.enable`` keeps its value.
 
-A register-port reset (``cfg_rst_n``) alone clears ``CONTROL.enable``, so no new search starts. Searches in progress finish and their results are delivered, and the fill and instruction ports keep working. ``STATUS.core_reset_seen`` is cleared, and the counters and buffer states read 0 until the first snapshot after the reset arrives, within 16 ``cfg_clk`` cycles. Since power-up is a core reset too, ``STATUS.core_reset_seen`` reads 1 once the first snapshot has arrived after power-up.
+A register-port reset (``cfg_rst_n``) alone clears ``CONTROL.enable``, so no new search starts. Searches in progress finish and their results are delivered, and the fill and instruction ports keep working. ``STATUS.core_reset_seen`` is cleared, and the counters and buffer states read 0 until the first snapshot after the reset arrives. That takes at least three and at most 16 ``cfg_clk`` cycles, so a read in the first cycle after the reset ends returns 0. Since power-up is a core reset too, ``STATUS.core_reset_seen`` reads 1 once the first snapshot has arrived after power-up.
 
 Scan
 ----
