@@ -1,5 +1,6 @@
 # Osoyoos-ME build, flow and checks
 include flow/settings.mk
+-include signoff/checks/checks.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/osoyoos_me.toml
@@ -53,6 +54,7 @@ synth-units: $(BUILD_DIR)/1_synth_units.stat
 
 # Floorplan to global placement
 -include flow/physical.mk
+-include flow/backend.mk
 
 place: $(BUILD_DIR)/4_place.odb
 

@@ -35,7 +35,7 @@ The plan was reviewed before any design work, against the requirement alone, in 
    * - 5
      - ``rst_n`` falls after edge 0. The internal reset acts from edge 2, but the registered ready outputs clear only at edge 3, so a beat taken at edge 3 by logic already in reset is lost. ``csr_ack`` behaves the same way.
      - medium
-     - Port ready, valid and acknowledge registers are cleared from the first synchronizer stage, so a port closes one edge before the logic enters reset and reopens with it. A register request is performed only at the edge that acknowledges it.
+     - Port ready, valid and acknowledge registers are cleared one edge before the rest of the logic, so a port closes before the logic enters reset and reopens with it. A register request is performed only at the edge that acknowledges it. The plan first cleared them from the synchronizer's first stage, which the crossing check rejects because that stage can be metastable, so the logic now takes its reset from a third flop and the ports from the second.
      - bench ``reset_core`` and ``reset_cfg`` (transfers offered around both reset edges, an access in the first cycle after each reset)
    * - 6
      - Window 0 finishes before window 1 arrives, so both buffers are empty. A fill side that takes the lowest free buffer writes window 1 into buffer 0 while the instruction side waits on buffer 1, and the block hangs or reads the wrong window.

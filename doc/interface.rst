@@ -280,11 +280,11 @@ A step turnaround is counted from the cycle in which a search step issues its la
 Resets
 ------
 
-Each reset pin passes a two-flop synchronizer in its own domain and then resets the logic synchronously. Count the rising edges of the domain's clock from a change of the pin, edge 1 being the first after it, and keep the pin away from the edges. After the pin falls, the port handshake registers of the domain (``fill_ready``, ``instr_ready`` and ``result_valid`` for ``rst_n``, ``csr_ack`` for ``cfg_rst_n``) are low from edge 2, because they are cleared from the first synchronizer stage, and the rest of the logic is reset at edge 3 and every edge after it while the pin is low. A transfer can therefore still happen at edge 2, and the reset at edge 3 then discards it. After the pin rises, the logic is out of reset from edge 3, and a transfer offered before edge 3 can be taken at edge 3. No transfer happens at any edge in between. A register request is performed only at the edge that also raises ``csr_ack``, so a request that meets a register-port reset is performed once, after it.
+Each reset pin passes a two-flop synchronizer in its own domain, and one more flop then resets the logic synchronously. Count the rising edges of the domain's clock from a change of the pin, edge 1 being the first after it, and keep the pin away from the edges. After the pin falls, the port handshake registers of the domain (``fill_ready``, ``instr_ready`` and ``result_valid`` for ``rst_n``, ``csr_ack`` for ``cfg_rst_n``) are low from edge 3, because they are cleared from the synchronizer's last stage, and the rest of the logic is reset at edge 4 and every edge after it while the pin is low. A transfer can therefore still happen at edge 3, and the reset at edge 4 then discards it. After the pin rises, the logic is out of reset from edge 4, and a transfer offered before edge 4 can be taken at edge 4. No transfer happens at any edge in between. A register request is performed only at the edge that also raises ``csr_ack``, so a request that meets a register-port reset is performed once, after it.
 
 A core reset (``rst_n``) alone empties both window buffers, the reference buffer, the instruction and result queues and both search slots, restarts the window count at 0, and clears the counters. Anything in flight is lost. The register port keeps working. Reads during the reset return the last snapshot taken before it, and ``STATUS.core_reset_seen`` is set. ``CONTROL.enable`` keeps its value.
 
-A register-port reset (``cfg_rst_n``) alone clears ``CONTROL.enable``, so no new search starts. Searches in progress finish and their results are delivered, and the fill and instruction ports keep working. ``STATUS.core_reset_seen`` is cleared, and the counters and buffer states read 0 until the first snapshot after the reset arrives. That takes at least three and at most 16 ``cfg_clk`` cycles, so a read in the first cycle after the reset ends returns 0. Since power-up is a core reset too, ``STATUS.core_reset_seen`` reads 1 once the first snapshot has arrived after power-up.
+A register-port reset (``cfg_rst_n``) alone clears ``CONTROL.enable``, so no new search starts. Searches in progress finish and their results are delivered, and the fill and instruction ports keep working. ``STATUS.core_reset_seen`` is cleared, and the counters and buffer states read 0 until the first snapshot after the reset arrives. That takes at least three and at most 16 ``cfg_clk`` cycles after the reset ends, so a read in the first cycle after the reset ends returns 0. Since power-up is a core reset too, ``STATUS.core_reset_seen`` reads 1 once the first snapshot has arrived after power-up.
 
 Scan
 ----

@@ -236,7 +236,7 @@ Clocks and resets
      - as above
      - 8 ps
 
-There are two modes: ``func`` (``scan_en`` = 0, both clocks at speed) and ``shift`` (``scan_en`` = 1, both clocks at 10 ns). Every register resets synchronously, because ASAP7 scan flops have no asynchronous reset, and each reset pin passes a two-flop synchronizer of its own domain. Crossings between the domains use set_max_delay with a hold false path, never clock groups. OCV is 5% early and late. Setup is signed off at SS, hold at SS and FF.
+There are two modes: ``func`` (``scan_en`` = 0, both clocks at speed) and ``shift`` (``scan_en`` = 1, both clocks at 10 ns). Every register resets synchronously, because ASAP7 scan flops have no asynchronous reset. Each reset pin passes a two-flop synchronizer of its own domain, whose last stage clears the port handshake registers, and a third flop resets the rest of the logic one edge later. The first stage feeds nothing but the second, because it can be metastable. Crossings between the domains use set_max_delay with a hold false path, never clock groups. OCV is 5% early and late. Setup is signed off at SS, hold at SS and FF.
 
 The register port never waits on the core. A handshake that runs by itself copies the core counters and buffer states into the ``cfg_clk`` domain, and the enable and the counter clear cross the other way through synchronizers.
 

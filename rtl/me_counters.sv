@@ -89,8 +89,11 @@ module me_counters (
 
     assign capture = !rst && request && !snap_ack;
 
+    // The answer follows the request even during a core reset, so a short reset can
+    // never put the two sides out of phase. The holding registers keep the last
+    // snapshot meanwhile, because capture waits for the reset to end.
     always_ff @(posedge clk) begin
-        snap_ack <= !rst && request;
+        snap_ack <= request;
     end
 
     // Set by a core reset and carried by the next snapshot, so that a reset

@@ -1,4 +1,4 @@
-// Reset synchronizer with both stages brought out
+// Reset synchronizer with a port stage and a logic stage
 
 module me_reset_sync (
     input  logic clk,
@@ -9,14 +9,17 @@ module me_reset_sync (
 
     logic sync_stage1;
     logic sync_stage2;
+    logic sync_stage3;
 
     always_ff @(posedge clk) begin
         sync_stage1 <= rst_n;
         sync_stage2 <= sync_stage1;
+        sync_stage3 <= sync_stage2;
     end
 
-    // rst_early clears the port handshake registers one cycle ahead of the rest
-    assign rst_early = !sync_stage1;
-    assign rst = !sync_stage2;
+    // The port handshake registers clear from the synchronizer's last stage, one edge
+    // ahead of the logic. The first stage may be metastable, so it feeds nothing else.
+    assign rst_early = !sync_stage2;
+    assign rst = !sync_stage3;
 
 endmodule

@@ -41,7 +41,7 @@ reason = "CONTROL.enable is a level, CONTROL.clear lasts one cfg_clk cycle (more
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_counters.snap_ack_reg", "u_rst_sync.sync_stage2_reg"]
+from = ["u_counters.snap_ack_reg", "u_rst_sync.sync_stage3_reg"]
 reason = "the snapshot answer is a level that follows the request, and the synchronized core reset is a level that STATUS.core_reset_seen records"
 
 [[crossing]]
@@ -50,3 +50,24 @@ from = ["u_counters.snap_blocks*", "u_counters.snap_busy*", "u_counters.snap_bea
     "u_counters.snap_stalls*", "u_counters.snap_step_gap*", "u_counters.snap_buffer_state*",
     "u_counters.snap_reset_mark_reg"]
 reason = "the holding registers change only while the register port waits for an answer, and the copy is enabled by the synchronized answer"
+
+# Unused port bits
+[[allow]]
+what = "constant_output"
+names = ["result_data[44]", "result_data[45]", "result_data[46]", "result_data[47]"]
+reason = "reserved result bits, defined as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[2]", "csr_wdata[3]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "CONTROL uses bits 0 and 1 and STATUS bit 4 of a write, and no other register is writable"
+
+[[allow]]
+what = "unread_input"
+names = ["instr_data[25]", "instr_data[26]", "instr_data[27]", "instr_data[28]", "instr_data[29]", "instr_data[30]", "instr_data[31]", "instr_data[32]", "instr_data[33]", "instr_data[34]", "instr_data[35]", "instr_data[36]", "instr_data[37]", "instr_data[38]", "instr_data[39]", "instr_data[40]", "instr_data[41]", "instr_data[42]", "instr_data[43]", "instr_data[44]", "instr_data[45]", "instr_data[46]", "instr_data[47]"]
+reason = "reserved instruction bits, which the texture cache sends as 0 and the block ignores"

@@ -22,6 +22,7 @@ module osoyoos_me_tb;
   localparam int SNAPSHOT_WAIT = 32;
   localparam longint RUN_LIMIT = 400000;
   localparam longint STUCK_LIMIT = 30000;
+  localparam real CFG_PERIOD_NS = 4.0;
 
   // Run options
   string test_name = "workload";
@@ -45,7 +46,7 @@ module osoyoos_me_tb;
     int unsigned phase_seed = 1;
     void'($value$plusargs("seed=%d", phase_seed));
     #(0.137 + 0.311 * (phase_seed % 6));
-    forever #2.0 cfg_clk = ~cfg_clk;
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
   end
 
   // Design
@@ -193,16 +194,17 @@ module osoyoos_me_tb;
   always @(posedge clk) begin
     core_edge <= core_edge_now();
     rst_sampled <= rst_n;
-    if (!rst_n && core_edge_now() >= 3) core_checks_on <= 1'b1;
+    if (!rst_n && core_edge_now() >= 4) core_checks_on <= 1'b1;
   end
 
   always @(posedge cfg_clk) begin
     cfg_edge <= cfg_edge_now();
     cfg_rst_sampled <= cfg_rst_n;
-    if (!cfg_rst_n && cfg_edge_now() >= 3) cfg_checks_on <= 1'b1;
+    if (!cfg_rst_n && cfg_edge_now() >= 4) cfg_checks_on <= 1'b1;
   end
 
-  // Both are meant for blocks that run at the rising edge and see the values before it
+  // Both are meant for blocks that run at the rising edge and see the values before it.
+  // A handshake register low from edge 3 is therefore first seen low at edge 4.
   function automatic int core_edge_now();
     return rst_n != rst_sampled ? 1 : core_edge + 1;
   endfunction
@@ -212,11 +214,11 @@ module osoyoos_me_tb;
   endfunction
 
   function automatic bit core_closed();
-    return (!rst_n && core_edge_now() >= 3) || (rst_n && core_edge_now() <= 2);
+    return (!rst_n && core_edge_now() >= 4) || (rst_n && core_edge_now() <= 3);
   endfunction
 
   function automatic bit cfg_closed();
-    return (!cfg_rst_n && cfg_edge_now() >= 3) || (cfg_rst_n && cfg_edge_now() <= 3);
+    return (!cfg_rst_n && cfg_edge_now() >= 4) || (cfg_rst_n && cfg_edge_now() <= 4);
   endfunction
 
   task automatic set_rst_n(bit level);
@@ -229,6 +231,16 @@ module osoyoos_me_tb;
     @(negedge cfg_clk);
     #0.5;
     cfg_rst_n = level;
+  endtask
+
+  // Pin low over clk edges 1 to 3 only, starting a given number of clk cycles from now
+  task automatic short_core_reset(int delay);
+    clk_wait(delay + 1);
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    clk_wait(3);
+    #(period_ns / 8.0);
+    rst_n = 1'b1;
   endtask
 
   // Fill driver
@@ -320,10 +332,10 @@ module osoyoos_me_tb;
           else fail($sformatf("reserved result bits set: %s", result_text(result_data)));
       end
 
-      // edge 3 after release is the first that can take a transfer
-      if (rst_n && core_edge_now() == 3)
+      // edge 4 after release is the first that can take a transfer
+      if (rst_n && core_edge_now() == 4)
         assert ((!fill_valid || fill_ready) && (!instr_valid || instr_ready))
-          else fail("transfer offered before core reset release not taken at edge 3");
+          else fail("transfer offered before core reset release not taken at edge 4");
     end
     fill_stalled = fill_valid && !fill_ready;
     instr_stalled = instr_valid && !instr_ready;
@@ -688,7 +700,7 @@ module osoyoos_me_tb;
   end
 
   // Core reset with transfers offered on every port around both edges; the next stream is
-  // put on the ports during the reset so that edge 3 after release can take it
+  // put on the ports during the reset so that edge 4 after release can take it
   task automatic core_reset_mid_traffic(string next_case, bit read_registers);
     logic [31:0] value;
     longint oldest, oldest_beats;
@@ -707,7 +719,7 @@ module osoyoos_me_tb;
         cfg_wait(20);
         csr_read(ADDR_STATUS, value);
         if (!value[4]) fail("STATUS.core_reset_seen not set during core reset");
-        // no transfer happens from edge 3 on, so the tallies now include all before the reset
+        // no transfer happens after edge 3, so the tallies now include all before the reset
         csr_read(ADDR_BLOCKS, value);
         $display("BLOCKS during the reset %0d, results %0d..%0d", value, oldest, results_total - clear_late.results);
         if (value < oldest || value > results_total - clear_late.results + 8)
@@ -721,8 +733,8 @@ module osoyoos_me_tb;
     cfg_wait(10);
     set_rst_n(1'b1);
     forget_tallies();
-    clk_wait(4);
-    if (fill_next == 0 || instr_next == 0) fail("no transfer in the first cycle after core reset");
+    clk_wait(5);
+    if (fill_next == 0 || instr_next == 0) fail("no transfer at edge 4 after core reset release");
     result_open = 1'b0;
     light_pressure();
   endtask
@@ -755,35 +767,107 @@ module osoyoos_me_tb;
     if (value[4]) fail("STATUS.core_reset_seen not cleared by writing 1");
   endtask
 
+  // BEATS read back after a short core reset. The snapshot that first holds the cleared count
+  // also carries core_reset_seen, so BEATS may fall once and only with core_reset_seen set.
+  task automatic check_short_reset(string placement, longint previous);
+    logic [31:0] beats, status;
+    longint last = 0, now, oldest;
+    bit fallen = 1'b0;
+    for (int i = 0; i < SNAPSHOT_WAIT / 4; i++) begin
+      oldest = beats_by_cfg[(cfg_cycle - 18) % 64];
+      csr_read(ADDR_BEATS, beats);
+      csr_read(ADDR_STATUS, status);
+      now = beats_total - clear_late.beats;
+      if (beats < last) begin
+        if (fallen)
+          fail($sformatf("BEATS fell twice after a short core reset (%s): %0d after %0d", placement, beats, last));
+        fallen = 1'b1;
+      end
+      if (fallen && !status[4])
+        fail($sformatf("BEATS cleared by a short core reset (%s) that STATUS.core_reset_seen missed", placement));
+      if (beats > (fallen || now > previous ? now : previous))
+        fail($sformatf("BEATS %0d after a short core reset (%s), bench %0d before it and %0d after", beats, placement,
+                       previous, now));
+      last = beats;
+    end
+    if (!status[4]) fail($sformatf("STATUS.core_reset_seen not set by a core reset of 3 clk cycles (%s)", placement));
+    if (beats < oldest)
+      fail($sformatf("BEATS %0d older than 16 cfg_clk cycles after a short core reset (%s)", beats, placement));
+  endtask
+
+  // Return after the clk edge that follows a cfg_clk edge by a delay within the given
+  // quarter of a clk cycle. The delay falls by about a quarter at every cfg_clk edge.
+  task automatic cfg_phase(int quarter);
+    realtime rise, lag;
+    do begin
+      @(posedge cfg_clk);
+      rise = $realtime;
+      @(posedge clk);
+      lag = $realtime - rise;
+    end while (lag <= quarter * period_ns / 4.0 || lag > (quarter + 1) * period_ns / 4.0);
+  endtask
+
+  // A register-port reset restarts the snapshot handshake, whose request then toggles at edges
+  // 4, 7, 10 and so on. A short core reset follows at every clk cycle of one round trip, and
+  // each of these at four phases of cfg_clk against clk, so that it meets the handshake in
+  // every order the two clocks allow.
+  task automatic short_reset_sweep();
+    int steps = int'($ceil(6.0 * CFG_PERIOD_NS / period_ns));
+    longint previous;
+
+    // fill beats only, and the register-port resets keep the enable cleared
+    load_case("reset_cfg");
+    instr_limit = -1;
+    no_pressure();
+    for (int quarter = 0; quarter < 4; quarter++)
+      for (int delay = 0; delay < steps; delay++) begin
+        cfg_phase(quarter);
+        set_cfg_rst_n(1'b0);
+        cfg_wait(4);
+        set_cfg_rst_n(1'b1);
+        cfg_wait(4);
+        short_core_reset(delay);
+
+        // fill again from the first beat, while the ports are closed
+        fill_next = 0;
+        fill_reoffer = 1'b1;
+        previous = beats_total - clear_late.beats;
+        forget_tallies();
+        check_short_reset($sformatf("phase %0d, %0d clk cycles in", quarter, delay), previous);
+      end
+    set_limit(255);
+  endtask
+
   task automatic run_reset_cfg();
     logic [31:0] value;
     int stopped_at;
 
+    short_reset_sweep();
+
     // a core reset alone sets core_reset_seen, the register-port reset clears it
-    set_rst_n(1'b0);
-    cfg_wait(10);
-    set_rst_n(1'b1);
+    core_reset_mid_traffic("reset_cfg", 1'b0);
+    no_pressure();
     cfg_wait(SNAPSHOT_WAIT);
     csr_read(ADDR_STATUS, value);
     if (!value[4]) fail("STATUS.core_reset_seen not set by a core reset");
-    forget_tallies();
+    csr_write(ADDR_STATUS, 32'h10);
+    csr_read(ADDR_STATUS, value);
+    if (value[4]) fail("STATUS.core_reset_seen not cleared by writing 1");
 
-    load_case("reset_cfg");
-    no_pressure();
     set_enable(1'b1);
     wait_results(10);
     wait_result_edge();
     stopped_at = result_next;
 
-    // a read raised after edge 1 is held across the reset and taken at edge 3 after release
+    // a read raised after edge 2 is held across the reset and performed at edge 4 after release
     set_cfg_rst_n(1'b0);
-    @(posedge cfg_clk);
+    cfg_wait(2);
     csr_done_at = $time;
     fork
       begin
         csr_access(1'b0, ADDR_CONTROL, '0, value, 1'b1);
         #1;
-        if (ack_edge != 4) fail($sformatf("read held across the reset acknowledged at edge %0d", ack_edge - 1));
+        if (ack_edge != 5) fail($sformatf("read held across the reset acknowledged at edge %0d", ack_edge - 1));
         if (value != 0) fail($sformatf("CONTROL %h after register-port reset", value));
       end
       begin
@@ -797,16 +881,39 @@ module osoyoos_me_tb;
     set_enable(1'b1);
     wait_results(stopped_at + 24);
 
-    // a write raised after release is performed once, at edge 3
+    // a read raised after edge 1 is still performed, at edge 2
     set_cfg_rst_n(1'b0);
-    cfg_wait(6);
-    set_cfg_rst_n(1'b1);
+    @(posedge cfg_clk);
+    csr_done_at = $time;
+    fork
+      begin
+        csr_access(1'b0, ADDR_CONTROL, '0, value, 1'b1);
+        #1;
+        if (ack_edge != -3) fail("read raised after edge 1 of a register-port reset not performed at edge 2");
+        if (value != 1) fail($sformatf("CONTROL %h before the register-port reset took effect", value));
+      end
+      begin
+        cfg_wait(6);
+        set_cfg_rst_n(1'b1);
+      end
+    join
+
+    // a write raised after release is performed once, at edge 4
     @(posedge cfg_clk);
     csr_done_at = $time;
     csr_access(1'b1, ADDR_CONTROL, 32'h1, value, 1'b1);
     #1;
-    if (ack_edge != 4) fail($sformatf("write raised after release acknowledged at edge %0d", ack_edge - 1));
+    if (ack_edge != 5) fail($sformatf("write raised after release acknowledged at edge %0d", ack_edge - 1));
     csr_expect(ADDR_CONTROL, 32'h1, "enable written across the reset");
+
+    // a read raised at edge 4 after release is performed at edge 5, before any snapshot
+    set_cfg_rst_n(1'b0);
+    cfg_wait(6);
+    set_cfg_rst_n(1'b1);
+    cfg_wait(4);
+    csr_done_at = $time;
+    csr_expect(ADDR_BLOCKS, 0, "BLOCKS in the first cycle after a register-port reset");
+    set_enable(1'b1);
     wait_results(instr_total);
   endtask
 
