@@ -82,3 +82,7 @@ $(BUILD_DIR)/5_repair.png: flow/layout_png.tcl $(BUILD_DIR)/5_repair.odb
 	$(call logged,5_picture,QT_QPA_PLATFORM=offscreen $(OPENROAD_TCL) flow/layout_png.tcl)
 
 layout-png: $(BUILD_DIR)/5_repair.png
+
+# Small copy of the picture for runs/ (ImageMagick)
+runs/layout.png: $(BUILD_DIR)/5_repair.png
+	convert $< -resize 480x -colors 64 $@
