@@ -5,7 +5,7 @@ include flow/settings.mk
 SIGNOFF ?= signoff
 CONFIG := signoff/osoyoos_me.toml
 SIGNOFF_OUT ?= build/ci/so
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
 .PHONY: all ci test-model signoff-function synth synth-units place early check-floorplan libs clean FORCE
@@ -75,9 +75,11 @@ timed = @start=$$(date +%s); $(MAKE) --no-print-directory $(1); status=$$?; \
 
 ci:
 	$(call timed,test-model)
+	$(call timed,check-reset)
 	$(call timed,signoff-function)
 	$(call timed,place)
 	$(call timed,early)
+	$(call timed,checks-selftest)
 	$(call timed,check-floorplan)
 
 clean:
