@@ -5,12 +5,6 @@ source flow/views.tcl
 source $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE)
 
-# Scan hops
-# With scan_en held low the SI pins carry nothing in this mode, yet the SDFH setup check
-# on SI stays. Left in, repair_timing strings dozens of rebuffer cells on some hops,
-# so the flow drops them here. The report and sign-off still time them.
-set_false_path -to [get_pins */SI]
-
 # Electrical and setup repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

@@ -13,7 +13,8 @@ from checklib import CheckError, finish, guard, in_openroad, need_file, relaunch
 NAME = "check-fanout"
 
 # Stage registers of the row pipeline up to the lanes, by name, and the lane registers,
-# which are the target and are not counted themselves.
+# which are the target and are not counted themselves. The flow's register cloning
+# imports this rule, so both judge the same registers.
 FEEDERS = re.compile(r"u_search\.(u_aligner\.span|u_interp\.|u_ref_rows\.|stage\d+_)")
 LANE = re.compile(r"u_search\.g_lane\[\d+\]\.u_lane\.")
 SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL|ICG)")
@@ -26,8 +27,6 @@ def options():
     parser.add_argument("odb")
     parser.add_argument("--max-fanout", type=int, default=24)
     parser.add_argument("--show", type=int, default=10)
-    parser.add_argument("--past-buffers", action="store_true",
-                        help="judge the loads past buffers and inverters instead")
     return parser.parse_args()
 
 
@@ -40,6 +39,14 @@ def sequential(inst):
     return master.isBlock() or SEQUENTIAL.match(master.getName()) is not None
 
 
+def repeater(inst):
+    return REPEATER.match(inst.getMaster().getName()) is not None
+
+
+def inverter(inst):
+    return inst.getMaster().getName().startswith("INV")
+
+
 def outputs(inst):
     return [term.getNet() for term in inst.getITerms()
             if term.isOutputSignal() and term.getNet() is not None]
@@ -50,44 +57,77 @@ def loads(net):
     return count + sum(1 for term in net.getBTerms() if term.getIoType() == "OUTPUT")
 
 
-def scan_loads(net):
-    return sum(1 for term in net.getITerms() if term.getMTerm().getName() == "SI")
+def tree(net):
+    """Sinks of a net past buffers and inverters, with their polarity.
 
-
-def tree_loads(net):
-    """Load pins past any buffers and inverters that synthesis put on the net."""
-    count = 0
-    pending = [net]
+    Returns the sinks as (input pin or output port, inverted), the repeaters passed and
+    the nets behind them. A repeater whose output drives nothing is a sink itself.
+    """
+    sinks, repeaters, nets = [], [], []
+    pending = [(net, False)]
     while pending:
-        net = pending.pop()
-        count += sum(1 for term in net.getBTerms() if term.getIoType() == "OUTPUT")
+        net, inverted = pending.pop()
+        sinks += [(term, inverted) for term in net.getBTerms() if term.getIoType() == "OUTPUT"]
         for term in net.getITerms():
             if not term.isInputSignal():
                 continue
-            if REPEATER.match(term.getInst().getMaster().getName()):
-                pending += outputs(term.getInst())
+            inst = term.getInst()
+            following = outputs(inst) if repeater(inst) else []
+            if following and any(loads(other) for other in following):
+                repeaters.append(inst)
+                nets += following
+                pending += [(other, inverted != inverter(inst)) for other in following]
             else:
-                count += 1
-    return count
+                sinks.append((term, inverted))
+    return sinks, repeaters, nets
+
+
+def scan_sinks(sinks):
+    return sum(1 for term, _ in sinks
+               if hasattr(term, "getMTerm") and term.getMTerm().getName() == "SI")
 
 
 def reaches_lane(inst):
-    """True when an output of inst meets a lane register within REACH gates."""
-    nets = outputs(inst)
-    for _ in range(REACH + 1):
-        following = []
-        for net in nets:
-            for term in net.getITerms():
-                sink = term.getInst()
-                if not term.isInputSignal() or sink == inst:
-                    continue
-                if sequential(sink):
-                    if term.getMTerm().getName() == "D" and LANE.match(plain(sink.getName())):
-                        return True
-                    continue
-                following += outputs(sink)
-        nets = following
+    """True when an output of inst meets a lane register through at most REACH gates.
+
+    Buffers and inverters are passed without counting, so the answer is the same
+    before and after they are rebuilt.
+    """
+    pending = [(net, 0) for net in outputs(inst)]
+    seen = set()
+    while pending:
+        net, gates = pending.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for term in net.getITerms():
+            sink = term.getInst()
+            if not term.isInputSignal() or sink == inst:
+                continue
+            if sequential(sink):
+                if term.getMTerm().getName() == "D" and LANE.match(plain(sink.getName())):
+                    return True
+                continue
+            step = 0 if repeater(sink) else 1
+            if gates + step <= REACH:
+                pending += [(other, gates + step) for other in outputs(sink)]
     return False
+
+
+def lane_feeders(block):
+    """Registers judged by this check, as (instance, found by name)."""
+    found = []
+    for inst in block.getInsts():
+        if not sequential(inst) or inst.getMaster().getName().startswith(("ICG", "fakeram")):
+            continue
+        name = plain(inst.getName())
+        if not name.startswith("u_search.") or LANE.match(name):
+            continue
+        if FEEDERS.match(name):
+            found.append((inst, True))
+        elif reaches_lane(inst):
+            found.append((inst, False))
+    return found
 
 
 def main():
@@ -101,51 +141,36 @@ def main():
         raise CheckError(f"{args.odb} holds no block")
     block = chip.getBlock()
 
+    feeders = lane_feeders(block)
+    named = sum(1 for _, by_name in feeders if by_name)
+    if named == 0:
+        raise CheckError("no lane-feeding register found by name")
+
     found = []
-    named = structural = 0
-    for inst in block.getInsts():
-        if not sequential(inst) or inst.getMaster().getName().startswith(("ICG", "fakeram")):
-            continue
-        name = plain(inst.getName())
-        if not name.startswith("u_search.") or LANE.match(name):
-            continue
-        if FEEDERS.match(name):
-            named += 1
-        elif reaches_lane(inst):
-            structural += 1
-        else:
-            continue
+    for inst, _ in feeders:
         nets = outputs(inst)
         if not nets:
             continue
-        worst = max(nets, key=loads)
-        found.append((loads(worst), tree_loads(worst), name, plain(worst.getName()),
-                      scan_loads(worst)))
-
-    if named == 0:
-        raise CheckError("no lane-feeding register found by name")
-    judged = 1 if args.past_buffers else 0
-    found.sort(key=lambda item: (-item[judged], -item[1 - judged], item[2]))
-    over = [item for item in found if item[judged] > args.max_fanout]
+        widest = None
+        for net in nets:
+            sinks, repeaters, _ = tree(net)
+            item = (len(sinks), loads(net), len(repeaters), plain(inst.getName()),
+                    plain(net.getName()), scan_sinks(sinks))
+            widest = max(widest, item) if widest else item
+        found.append(widest)
+    found.sort(key=lambda item: (-item[0], -item[1], item[3]))
+    over = [item for item in found if item[0] > args.max_fanout]
 
     print(f"database {args.odb}")
-    print(f"{len(found)} lane-feeding registers, {named} by name and {structural} more "
-          f"within {REACH} gates of a lane register")
-    print(f"{'loads':>5} {'past buffers':>12}  register (output net)")
-    for count, tree, name, net, scan in found[:args.show]:
-        print(f"{count:>5} {tree:>12}  {name} ({net}{', one load is a scan input' if scan else ''})")
-    if not args.past_buffers:
-        widest = max(found, key=lambda item: item[1])
-        print(f"note: only the loads on the output net are judged, and the widest tree past "
-              f"buffers has {widest[1]} loads ({widest[2]})")
+    print(f"{len(found)} lane-feeding registers, {named} by name and {len(feeders) - named} "
+          f"more within {REACH} gates of a lane register")
+    print(f"{'sinks':>5} {'net loads':>9} {'repeaters':>9}  register (output net)")
+    for sinks, count, repeaters, name, net, scan in found[:args.show]:
+        print(f"{sinks:>5} {count:>9} {repeaters:>9}  {name} ({net}"
+              f"{', one sink is a scan input' if scan else ''})")
+    print("sinks are counted past buffers and inverters, scan inputs included")
 
-    counted = "loads past buffers" if args.past_buffers else "loads on the output net"
-    if over:
-        scanned = sum(1 for item in over if item[4] and item[judged] - item[4] <= args.max_fanout)
-        if scanned:
-            print(f"note: {scanned} of the {len(over)} registers over the limit are within it "
-                  f"without their scan input load")
-    finish(NAME, not over, f"worst fanout {found[0][judged]} {counted} ({found[0][2]}), "
+    finish(NAME, not over, f"worst fanout {found[0][0]} sinks past buffers ({found[0][3]}), "
            f"{len(over)} registers over {args.max_fanout}")
 
 
