@@ -46,6 +46,16 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - not run
      - 47,574
      - 13,342 with macros
+   * - feeders cloned past their buffer trees, scan load counted (``placement.rst``)
+     - 8cf2d49
+     - repaired placement
+     - +5.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 47,451
+     - 13,324 with macros
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 

@@ -48,7 +48,34 @@ The clone step copies each lane-feeding register by location, so that no copy dr
 
 The core is 178.632 x 128.520 um (1.39:1), started at 53.6% utilization. The worst remaining paths are the lane row sums (+6.3 ps), the interpolator's slot select of the previous row (+7.3 ps) and the argmin's first fold (+7.4 ps). Stage 4, the absolute differences, is the lightest stage at 636 ps, which leaves 17 ps of the 168 ps balance margin.
 
+Second run
+----------
+
+``make check-fanout`` failed on the first run for two reasons. 40 clones carried 24 lane loads plus the scan input of the next flop in their chain, because stitching runs after cloning. The aligner's select register ``stage1_left`` drove up to 279 sinks through a buffer tree that synthesis had built and the clone step had kept. The clone step now takes its feeders from the fanout check's own rule, deletes their synthesized buffer and inverter trees, and splits the sinks by location into groups of 23, so that the scan input makes 24. It works from the last pipeline stage backwards, because each clone adds a load to the register that feeds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - worst lane feeder, sinks past buffers
+     - 279
+     - 24
+   * - feeders over 24 sinks
+     - 93
+     - 0
+   * - clk worst setup slack
+     - +6.3 ps
+     - +5.7 ps
+   * - placed cells
+     - 47,574
+     - 47,451
+   * - stage spread (``make check-stages``)
+     - 151.1 ps
+     - 150.2 ps
+
 Not yet checked
 ---------------
 
-Hold, the clock tree, routing and IR drop were not run. Clock skew at the port registers is unknown until the tree is built. ``make check-fanout`` still failed on this database: 40 clones carry 24 lane loads plus the scan input of the next flop in their chain, because stitching runs after cloning, and the aligner's select register ``stage1_left`` drives up to 279 sinks through a buffer tree.
+Hold, the clock tree, routing and IR drop were not run. Clock skew at the port registers is unknown until the tree is built. Equivalence of the cloned netlist rests on construction (same D, clock and scan enable, inverter polarity kept) until sign-off's equivalence check runs on the routed design.

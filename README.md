@@ -10,24 +10,24 @@ The picture is the repaired placement: window SRAMs in the corners with their pi
 
 ## Targets
 
-Figures are from commit 1aae354 (placement run of `runs/placement.rst`) unless the row says otherwise. Timing before the clock tree uses ideal clocks and placement parasitics. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates.
+Figures are from commit 8cf2d49 (the repaired placement in `runs/README.rst`) unless the row says otherwise. Timing before the clock tree uses ideal clocks and placement parasitics. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock | 1.188 GHz at SS | setup WNS +6.3 ps, TNS 0 (placed, ideal clocks) | `make report-placed` | open until routed |
+| core clock | 1.188 GHz at SS | setup WNS +5.7 ps, TNS 0 (placed, ideal clocks) | `make report-placed` | open until routed |
 | configuration clock | 250 MHz, asynchronous | setup WNS +1798 ps (placed) | `make report-placed` | open until routed |
 | hold, 8 ps uncertainty, SS and FF | no violation | not run | | open |
 | north port budgets | in 380 ps, out 340 ps | constrained, met at placement | `make early` | open until routed |
 | register port budget | 1.6 ns each way | constrained, met at placement | `make early` | open until routed |
-| scan shift | 100 MHz, 8 chains | 7 x 1095/1096 on clk, 184 on cfg_clk, shift simulation passes | `make check-scan` | closed at placement |
+| scan shift | 100 MHz, 8 chains | 7 x 1095/1096 on clk, 184 on cfg_clk, shift simulation passes | `make check-scan` | open until routed |
 | sustained rate | 72 cycles a block (90 below 5 rows) | 70 | bench `workload` | closed |
 | step turnaround | 15 cycles | 12 | bench, `STEP_GAP` | closed |
 | bit-exact results | every result | 12 runs, every result compared | `signoff run --only bench` | closed |
-| cells | about 50,000 | 44,062 synthesized, 47,574 placed | `make synth`, `make report-placed` | open until routed |
-| starting utilization | 54% | 53.6% at floorplan, 58.1% after repair | `make check-util` | closed |
-| SLVT share | at most 35% | 0.4% (placed) | `make check-util` | open until routed |
-| lane-register fanout | at most 24 sinks | 25 on 40 clones (24 lane loads and one scan input) | `make check-fanout` | open |
-| stage balance | within 168 ps | 151 ps spread (placed, ideal clocks) | `make check-stages` | open until routed |
+| cells | about 50,000 | 44,062 synthesized, 47,451 placed | `make synth`, `make report-placed` | open until routed |
+| starting utilization | 54% | 53.6% at floorplan, 58.0% after repair | `make check-util` | closed |
+| SLVT share | at most 35% | 0.2% (placed) | `make check-util` | open until routed |
+| lane-register fanout | at most 24 sinks | 24 sinks past buffers, scan input included | `make check-fanout` | open until routed |
+| stage balance | within 168 ps | 150 ps spread (placed, ideal clocks) | `make check-stages` | open until routed |
 | reset, four-state | no unknown control output | 0 unknown in 284 samples | `make check-reset` | closed |
 | static IR drop | 3% per rail at 3 mW per SRAM | not run | | open |
 | coverage | 90% lines and branches | 100% and 100% | `signoff run --only coverage` | closed |
@@ -37,7 +37,7 @@ Figures are from commit 1aae354 (placement run of `runs/placement.rst`) unless t
 
 Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, synthesis, and the flow through a repaired placement on the designed floorplan.
 
-Open: the clock tree, routing, fill, GDS and hand-off views, a whole `signoff run` in both modes, IR drop, hold, and the lane-register fanout, whose clones still carry a scan load past 24. `signoff/pending` lists the open sign-off items with their figures.
+Open: the clock tree, routing, fill, GDS and hand-off views, a whole `signoff run` in both modes, IR drop and hold. `signoff/pending` lists the open sign-off items with their figures.
 
 ## Use
 
