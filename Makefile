@@ -54,6 +54,7 @@ synth-units: $(BUILD_DIR)/1_synth_units.stat
 
 # Floorplan to global placement
 -include flow/physical.mk
+-include flow/power.mk
 -include flow/backend.mk
 
 place: $(BUILD_DIR)/4_place.odb

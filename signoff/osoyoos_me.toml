@@ -1,4 +1,4 @@
-include = "signoff/osoyoos_me.limits.toml"
+include = ["signoff/osoyoos_me.limits.toml", "signoff/osoyoos_me.power.toml"]
 design = "design.json"
 
 [files]
