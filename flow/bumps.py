@@ -57,11 +57,17 @@ for net_name in ("VDD", "VSS"):
     straps[net_name] = sorted(found)
 
 # Bump array
-# VDD columns start on the westernmost VDD strap, which is where the top places the
-# block under the bump sites. Rows of both nets together are centred on the die in y,
-# so each net gets the same number of rows.
-first = straps["VDD"][0]
-origin_x = (first[0] + first[2]) / 2
+# VDD columns start on the westernmost VDD strap group, which is where the top places
+# the block under the bump sites. Straps less than GROUP_GAP apart form one group under
+# a column of pads. Rows of both nets together are centred on the die in y, so each
+# net gets the same number of rows.
+GROUP_GAP = 5.0
+group = [straps["VDD"][0]]
+for strap in straps["VDD"][1:]:
+    if strap[0] - group[-1][2] > GROUP_GAP:
+        break
+    group.append(strap)
+origin_x = round((group[0][0] + group[-1][2]) / 2, 3)
 centre_y = (die_y[0] + die_y[1]) / 2
 origin_y = centre_y - VSS_SHIFT[1] / 2
 origin_y -= BUMP_PITCH * math.floor((origin_y - die_y[0]) / BUMP_PITCH)

@@ -11,15 +11,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M7 carries signals only. The grid first gets M7 straps so that pdngen builds the
 # M6-M7 and M7-M8 via arrays, and the straps are then cut back to the via landings
-# below. M8 straps are centred on M6 straps of their own net, one pair in two.
+# below. VDD and VSS straps on M6 alternate every 2.7 um, which leaves room for an
+# M8 strap centred on each of them, so every M6 strap gets its own M8 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -starts_with GROUND
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513 -starts_with GROUND
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.416 -pitch 10.8 -offset 0.897 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.513 -starts_with GROUND
+
+# M9 under the bumps
+# Each bump column (VDD every 50 um from x = 19.58, VSS 12.5 um to the west) gets two
+# straps of its net under the pad, so that no M9 strap is left without a bump. The
+# deck allows M9 no wider than 2 um, and pdngen silently drops an M9 strap that lies
+# 2 um or less from another, so the two stand 2.5 um apart.
+foreach {net centre} {VDD 18.5 VSS 6.0} {
+    foreach shift {-2.25 2.25} {
+        add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset [expr {$centre + $shift}] -nets $net
+    }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
