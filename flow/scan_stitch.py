@@ -107,6 +107,28 @@ def output_net(inst):
     return iterm.getNet()
 
 
+def remove_constant_driver(net):
+    # Walk back from a net that lost its last load through buffers to the tie cell.
+    while net is not None:
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if loads or net.getBTerms():
+            return
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        odb.dbNet.destroy(net)
+        net = None
+        for inst in drivers:
+            name = inst.getMaster().getName()
+            if name.startswith("BUF"):
+                net = inst.findITerm("A").getNet()
+                odb.dbInst.destroy(inst)
+            elif name.startswith("TIE"):
+                odb.dbInst.destroy(inst)
+
+
+port_buffer = block.getDataBase().findMaster("BUFx4_ASAP7_75t_L")
+if port_buffer is None:
+    sys.exit("scan: no BUFx4_ASAP7_75t_L master")
+
 # Stitching
 records = []
 for number, chain in enumerate(chains):
@@ -119,19 +141,22 @@ for number, chain in enumerate(chains):
         inst.findITerm("SI").connect(previous)
         previous = output_net(inst)
 
-    # scan_out is tied low in the RTL. The tie cell goes once nothing else uses it.
+    # scan_out is tied low in the RTL, behind the port buffer that placement gave it.
+    # The tie and that buffer go once nothing else uses them.
     scan_out = port_net(f"scan_out[{number}]")
     old = scan_out.getNet()
     if old is not None:
         scan_out.disconnect()
-        loads = [iterm for iterm in old.getITerms() if iterm.isInputSignal()]
-        if not loads and not old.getBTerms():
-            for iterm in list(old.getITerms()):
-                inst = iterm.getInst()
-                if inst.getMaster().getName().startswith("TIE"):
-                    odb.dbInst.destroy(inst)
-            odb.dbNet.destroy(old)
-    scan_out.connect(previous)
+        remove_constant_driver(old)
+
+    # The chain's last flop drives the pin through a port buffer of its own.
+    buffer = odb.dbInst.create(block, port_buffer, f"scan_out_port_buffer{number}")
+    buffer.findITerm("A").connect(previous)
+    buffered = odb.dbNet.create(block, f"scan_out_buffered{number}")
+    buffer.findITerm("Y").connect(buffered)
+    scan_out.connect(buffered)
+    buffer.setLocation(*chain[-1].getLocation())
+    buffer.setPlacementStatus("PLACED")
 
     polarity = "inverting" if len(chain) % 2 else "non-inverting"
     records.append((number, "cfg_clk" if number == clock_chains else "clk",

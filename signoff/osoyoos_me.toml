@@ -1,5 +1,6 @@
 include = ["signoff/osoyoos_me.limits.toml", "signoff/osoyoos_me.power.toml"]
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
