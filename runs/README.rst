@@ -56,7 +56,19 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - not run
      - 47,451
      - 13,324 with macros
+   * - first routed design and whole sign-off run (``signoff_run1.rst``)
+     - placement faa2d9f, back end 88a91d4
+     - GDS, sign-off in func and shift
+     - -11.4
+     - -36
+     - +4.0 at FF
+     - 0
+     - 0
+     - 52,078
+     - 7,581 of cells, core 22,958
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
+
+The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault that needs an RTL change to mend. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ``layout.png`` is the repaired placement of the last row, drawn by ``make layout-png`` (``flow/layout_png.tcl``) and reduced by ``make runs/layout.png``.

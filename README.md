@@ -6,38 +6,44 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 The picture is the repaired placement: window SRAMs in the corners with their pins toward the centre, north pins in the texture cache's order, logic between them.
 
-**Status: not signed off.** The design is placed and repaired with setup met at SS. The clock tree, routing, GDS and a whole sign-off run are not done yet, so every layout and timing target below is open.
+**Status: not signed off.** The first routed design has a GDS and a whole `signoff run` in both modes (`runs/signoff_run1.rst`). Its verdict is SIGNOFF FAIL: setup misses by 11.4 ps on six endpoints, the scan outputs lacked port buffers, and the comparison of the routed netlist with the RTL fails. `signoff/pending` lists every miss with its figure.
 
 ## Targets
 
-Figures are from commit 8cf2d49 (the repaired placement in `runs/README.rst`) unless the row says otherwise. Timing before the clock tree uses ideal clocks and placement parasitics. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates.
+Unless the row says otherwise, figures are from the first whole sign-off run (`runs/signoff_run1.rst`), on the routed design built from the placement of commit faa2d9f with the back end of commit 88a91d4. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates, and so are the power and IR figures, which take the SRAMs at 3 mW each.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock | 1.188 GHz at SS | setup WNS +5.7 ps, TNS 0 (placed, ideal clocks) | `make report-placed` | open until routed |
-| configuration clock | 250 MHz, asynchronous | setup WNS +1798 ps (placed) | `make report-placed` | open until routed |
-| hold, 8 ps uncertainty, SS and FF | no violation | not run | | open |
-| north port budgets | in 380 ps, out 340 ps | constrained, met at placement | `make early` | open until routed |
-| register port budget | 1.6 ns each way | constrained, met at placement | `make early` | open until routed |
-| scan shift | 100 MHz, 8 chains | 7 x 1095/1096 on clk, 184 on cfg_clk, shift simulation passes | `make check-scan` | open until routed |
+| core clock | 1.188 GHz at SS, 25 ps uncertainty, 5% OCV | setup -11.4 ps on 6 endpoints, TNS -36 ps | `signoff run`, slack | open |
+| configuration clock | 250 MHz, asynchronous, 120 ps uncertainty | met | `signoff run`, slack | closed |
+| hold, 8 ps uncertainty, SS and FF | no violation | +27.3 ps at SS, +4.0 ps at FF | `signoff run`, slack | closed |
+| scan shift mode | 100 MHz | setup +428 ps, hold +4.0 ps | `signoff run`, slack | closed |
+| north port budgets | in 380 ps, out 340 ps from the mean arrival | met, port registers within 11.9 ps of the mean (limit 30) | `signoff run`, slack and clocks | closed |
+| register port budget | 1.6 ns each way | met | `signoff run`, slack | closed |
+| full scan | 8 chains, no chain on a synchronizer's first stage | 7 x 1095/1096 on clk, 184 on cfg_clk, shift simulation passes on the routed design | `make check-scan`, `make check-floorplan` | closed |
 | sustained rate | 72 cycles a block (90 below 5 rows) | 70 | bench `workload` | closed |
 | step turnaround | 15 cycles | 12 | bench, `STEP_GAP` | closed |
-| bit-exact results | every result | 12 runs, every result compared | `signoff run --only bench` | closed |
-| cells | about 50,000 | 44,062 synthesized, 47,451 placed | `make synth`, `make report-placed` | open until routed |
-| starting utilization | 54% | 53.6% at floorplan, 58.0% after repair | `make check-util` | closed |
-| SLVT share | at most 35% | 0.2% (placed) | `make check-util` | open until routed |
-| lane-register fanout | at most 24 sinks | 24 sinks past buffers, scan input included | `make check-fanout` | open until routed |
-| stage balance | within 168 ps | 150 ps spread (placed, ideal clocks) | `make check-stages` | open until routed |
+| bit-exact results | every result | 12 runs, every result compared, also on the synthesized and routed netlists | `signoff run`, bench and gatesim | closed |
+| cells | about 50,000 | 44,062 synthesized, 52,078 placed and routed | `signoff run`, size and placement | closed |
+| starting utilization | 54% | 53.6% at floorplan, 60.4% routed | `make check-util` | closed |
+| SLVT share | at most 35% | 1.3% | `make check-util` | closed |
+| lane-register fanout | at most 24 sinks | 279 in this design; 24 with the cloning of commit 8cf2d49, at placement | `make check-fanout` | open until routed |
+| stage balance | within 168 ps | 149 ps spread (routed, propagated clocks, placement parasitics) | `make check-stages` | closed |
 | reset, four-state | no unknown control output | 0 unknown in 284 samples | `make check-reset` | closed |
-| static IR drop | 3% per rail at 3 mW per SRAM | not run | | open |
-| coverage | 90% lines and branches | 100% and 100% | `signoff run --only coverage` | closed |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` | closed |
+| static IR drop | 3% per rail at 3 mW per SRAM | 1.42% VDD, 1.36% VSS at 56.4 mW | `signoff run`, ir | closed |
+| signal layers | M1 to M7, M8 and M9 power | no net above M7 | `signoff run`, routing | closed |
+| DRC and LVS | clean | 0 markers beyond stock, LVS by tracing passes | `signoff run`, drc and lvs | closed |
+| equivalence | routed netlist equals the RTL | equal to the synthesized netlist; 313 registers differ from the RTL | `signoff run`, equiv and rtl | open |
+| coverage | 90% lines and branches | 100% and 100% | `signoff run`, coverage | closed |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run`, mutants | closed |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, synthesis, and the flow through a repaired placement on the designed floorplan.
+Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, synthesis, the floorplan, placement, clock tree, routing, GDS and views, and a whole sign-off run in both modes.
 
-Open: the clock tree, routing, fill, GDS and hand-off views, a whole `signoff run` in both modes, IR drop and hold. `signoff/pending` lists the open sign-off items with their figures.
+Open: the 11.4 ps setup miss (for an ECO stage on the routed database), the comparison with the RTL, a routed design with the second cloning step, the scan-output buffers and the stronger grid of commit c06e493, and the recorded figures in `runs/signoff.csv`.
+
+RTL freeze: the RTL was frozen at commit 1aae354. Any later RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Use
 
@@ -49,7 +55,7 @@ The test command is
 
 which runs the model's tests, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,mutants`, the flow through global placement (`make place`), `signoff run --early` on the placed database and the floorplan and scan check. `bash .ci/run` installs what is missing and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make layout-png`, and the project's own checks `make check-reset check-scan check-util check-fanout check-stages` (each with a `-selftest` that must fail on a bad input). Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
+Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make gds`, `make views`, `make signoff` (a clean rebuild to GDS, the whole sign-off run and the own checks, outside CI), `make layout-png`, and the project's own checks `make check-reset check-scan check-util check-fanout check-stages` (each with a `-selftest` that must fail on a bad input). Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
