@@ -69,6 +69,6 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 
-The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault that needs an RTL change to mend. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault known to need an RTL change. The comparison of the routed netlist with the RTL is still open. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ``layout.png`` is the repaired placement of the last row, drawn by ``make layout-png`` (``flow/layout_png.tcl``) and reduced by ``make runs/layout.png``.
