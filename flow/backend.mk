@@ -80,5 +80,6 @@ views: $(VIEW_FILES)
 signoff: $(FINAL_FILES) $(VIEW_FILES)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_RUN_OUT) || status=$$?; \
-	$(MAKE) --no-print-directory check-reset check-scan check-util check-fanout check-stages || status=$$?; \
+	$(MAKE) --no-print-directory check-reset check-scan check-util check-fanout check-stages \
+		CHECK_ODB=$(BUILD_DIR)/6_final.odb STAGES_OPTIONS=--propagated || status=$$?; \
 	exit $$status

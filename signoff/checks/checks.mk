@@ -5,7 +5,7 @@
 	check-stages-selftest
 
 CHECKS_DIR ?= build/checks
-CHECK_ODB ?= $(BUILD_DIR)/4_place.odb
+CHECK_ODB ?= $(BUILD_DIR)/5_repair.odb
 CHECK_PYTHON ?= $(or $(PYTHON),python3)
 CHECK_OPENROAD ?= $(or $(OPENROAD),openroad)
 STAGES_OPTIONS ?=

@@ -72,8 +72,9 @@ module reset_tb;
   always @(posedge cfg_clk) cfg_cycle++;
 
   // Both reset pins are low from time 0, so the handshake outputs are cleared at the
-  // second edge of their clock. They stay checked from then on, through every later reset.
-  localparam int ARMED = 2;
+  // third edge of their clock, from the synchronizer's second stage. They stay checked
+  // from then on, through every later reset.
+  localparam int ARMED = 3;
 
   task automatic report(input string name, input string value, input string domain,
                         input int cycle);
