@@ -31,4 +31,4 @@ Resets
 Power
 -----
 
-The block is fed on M9 at the GPU's bump sites, one VDD and one VSS bump every 50 um each way. The static IR drop of 3% per rail applies to the block with its own grid, so the drop of the texture unit's grid down to the bumps must be budgeted apart from it, because the two add.
+The block is fed on M9 at the GPU's bump sites, one VDD and one VSS bump every 50 um each way. In block coordinates the VDD bumps sit at x = 19.58 + 50i and y = 2.84 + 50j um, and the VSS bumps 12.5 um to the west and 25 um to the north of them, so the texture unit must place the block where its bump grid meets these points. Each bump column has two 2 um M9 straps of its net under the pad, and every M9 strap lies under a bump. ``signoff/osoyoos_me.power.toml`` lists the feed points, generated from the grid by ``make power-sources``. The static IR drop of 3% per rail applies to the block with its own grid, so the drop of the texture unit's grid down to the bumps must be budgeted apart from it, because the two add.
