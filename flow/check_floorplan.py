@@ -215,16 +215,29 @@ def clock_root(net):
 off_enable = [name for name, inst in flops.items() if clock_root(inst.findITerm("SE").getNet()) != "scan_en"]
 check("SE of every flop on scan_en", not off_enable, f"{len(off_enable)} elsewhere")
 
+def port_source(bterm):
+    # Back through the port buffers to the net that the chain's last flop drives
+    net = bterm.getNet() if bterm is not None else None
+    for _ in range(8):
+        if net is None:
+            return None
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("BUF"):
+            return net
+        net = drivers[0].findITerm("A").getNet()
+    return None
+
+
 seen = set()
 lengths = []
 for chain in range(8):
     scan_in = bterms.get(f"scan_in[{chain}]")
-    scan_out = bterms.get(f"scan_out[{chain}]")
+    scan_out = port_source(bterms.get(f"scan_out[{chain}]"))
     net = scan_in.getNet() if scan_in else None
     members = []
     ok = True
     while net is not None:
-        if scan_out is not None and scan_out.getNet() == net and members:
+        if scan_out is not None and scan_out == net and members:
             break
         nexts = [iterm.getInst() for iterm in net.getITerms()
                  if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() in flops]
@@ -235,7 +248,7 @@ for chain in range(8):
         seen.add(inst.getName())
         members.append(inst)
         net = inst.findITerm("QN").getNet()
-    ok = ok and net is not None and members and scan_out.getNet() == net
+    ok = ok and net is not None and members and scan_out == net
     clock = "cfg_clk" if chain == 7 else "clk"
     roots = {clock_root(inst.findITerm("CLK").getNet()) for inst in members}
     last_ok = members and not fnmatch.fnmatch(members[-1].getName(), FIRST_STAGE)
