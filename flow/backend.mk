@@ -28,7 +28,7 @@ define backend_step
 endef
 
 # Clock trees and post-tree repair
-$(BUILD_DIR)/5_cts.hash: flow/cts.tcl $(BACKEND_TIMING) $(PLACED_DB) FORCE
+$(BUILD_DIR)/5_cts.hash: flow/cts.tcl flow/timing_figures.tcl $(BACKEND_TIMING) $(PLACED_DB) FORCE
 	$(call input_hash,$(BACKEND_SETTINGS))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.hash
@@ -37,7 +37,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.hash
 cts: $(BUILD_DIR)/5_cts.odb
 
 # Global route, repair, fill and detailed route
-$(BUILD_DIR)/6_route.hash: flow/route.tcl $(BACKEND_TIMING) $(BUILD_DIR)/5_cts.odb FORCE
+$(BUILD_DIR)/6_route.hash: flow/route.tcl flow/timing_figures.tcl $(BACKEND_TIMING) $(BUILD_DIR)/5_cts.odb FORCE
 	$(call input_hash,$(BACKEND_SETTINGS))
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.hash
