@@ -66,6 +66,16 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0
      - 52,078
      - 7,581 of cells, core 22,958
+   * - second routed design and whole sign-off run (``signoff_run2.rst``)
+     - d783bdc
+     - GDS, sign-off in func and shift
+     - -1.3
+     - -2.0
+     - +6.0 at FF
+     - 0
+     - 0
+     - 52,178
+     - 7,577 of cells, core 22,958
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 
