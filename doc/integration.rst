@@ -26,7 +26,9 @@ The fill bus is in order and the block cannot reorder it, so the cache must keep
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and synchronized inside, and each can be used alone. A core reset empties the block and keeps the register port alive. A register-port reset clears the enable and lets the searches in progress finish. Driver software sets ``CONTROL.enable`` after every register-port reset.
+``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and synchronized inside, and each can be used alone. A core reset empties the block and keeps the register port alive. The texture cache's fill and instruction sources must be reset with ``rst_n``, because a beat carries no position. A source that holds a beat or an instruction valid across the reset and offers it afterwards shifts every later window and pairs instructions with the wrong reference blocks, without any error being shown. After the reset, the first beat must be beat 0 of a new window and the first instruction that window's first one, and results still expected from before the reset will not come.
+
+A register-port reset clears the enable, which closes the instruction port only. Every instruction already taken finishes and its result is delivered, and the fill port stays open, so a reference block still on its way is taken. Software that waits for the block to drain can count results against instructions sent. Driver software sets ``CONTROL.enable`` after every register-port reset, and it may load windows and reference blocks before it does.
 
 Power
 -----

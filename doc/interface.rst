@@ -185,7 +185,9 @@ Instruction
 
 The k-th instruction after reset uses the k-th reference block loaded after reset. The window is implicit. The first instruction uses window 0, and each instruction marked ``last`` moves the next one to the next window. A window may have from one to sixteen instructions, and the same block may be searched more than once.
 
-The block accepts instructions into a queue of four whatever the enable (``CONTROL.enable``). A search starts only while the enable is set, one of the two search slots is free, the instruction's reference block has been fully loaded and its window is complete.
+The enable (``CONTROL.enable``) gates the instruction port and nothing else. While it is clear, ``instr_ready`` is low. The enable crosses into the ``clk`` domain through a two-flop synchronizer, so ``instr_ready`` follows a write of the enable from the fourth ``clk`` edge after the ``cfg_clk`` edge that raises ``csr_ack`` for the write, and an instruction can still be taken before that. Every instruction that has been taken runs to completion and delivers its result, whatever the enable does later. The fill and result ports never depend on the enable, so windows and reference blocks can be loaded before the first enable.
+
+An instruction waits in a queue of four until one of the two search slots is free, its reference block has been fully loaded and its window is complete, and its search then starts.
 
 Result
 ------
@@ -284,7 +286,9 @@ Each reset pin passes a two-flop synchronizer in its own domain, and one more fl
 
 A core reset (``rst_n``) alone empties both window buffers, the reference buffer, the instruction and result queues and both search slots, restarts the window count at 0, and clears the counters. Anything in flight is lost. The register port keeps working. Reads during the reset return the last snapshot taken before it, and ``STATUS.core_reset_seen`` is set. ``CONTROL.enable`` keeps its value.
 
-A register-port reset (``cfg_rst_n``) alone clears ``CONTROL.enable``, so no new search starts. Searches in progress finish and their results are delivered, and the fill and instruction ports keep working. ``STATUS.core_reset_seen`` is cleared, and the counters and buffer states read 0 until the first snapshot after the reset arrives. That takes at least three and at most 16 ``cfg_clk`` cycles after the reset ends, so a read in the first cycle after the reset ends returns 0. Since power-up is a core reset too, ``STATUS.core_reset_seen`` reads 1 once the first snapshot has arrived after power-up.
+After a core reset the block takes the next window beat as beat 0 of window 0, the next reference beat as the first half of reference block 0 and the next instruction as instruction 0. A beat carries no position, so the block cannot tell a resumed stream from a new one. The fill and instruction sources must therefore be reset with the block: each drops any transfer it holds and starts again with the first beat of a new window and the first instruction for it. A source that keeps a beat valid across the reset shifts that window and every later one, and the results are wrong with no error shown. Results that were in flight are lost, so the result consumer must drop what it still expects.
+
+A register-port reset (``cfg_rst_n``) alone clears ``CONTROL.enable``, so ``instr_ready`` falls and no new instruction is taken. Every instruction already taken runs to completion and its result is delivered, and the fill and result ports keep working. ``STATUS.core_reset_seen`` is cleared, and the counters and buffer states read 0 until the first snapshot after the reset arrives. That takes at least three and at most 16 ``cfg_clk`` cycles after the reset ends, so a read in the first cycle after the reset ends returns 0. Since power-up is a core reset too, ``STATUS.core_reset_seen`` reads 1 once the first snapshot has arrived after power-up.
 
 Scan
 ----

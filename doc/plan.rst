@@ -24,14 +24,14 @@ with the interpolated sample
     S(4x + fx, 4y + fy) = ( (4-fx)(4-fy) W(x, y) + fx (4-fy) W(x+1, y)
                           + (4-fx) fy W(x, y+1) + fx fy W(x+1, y+1) + 8 ) >> 4.
 
-At integer positions (fx = fy = 0) this is W(x, y). A tap whose weight is 0 is never read, so taps beyond pixel 63 do not occur. The sum fits 14 bits (64 x 255 = 16,320).
+At integer positions (fx = fy = 0) this is W(x, y). A tap whose weight is 0 contributes nothing, so taps beyond pixel 63 need no value. The sum fits 14 bits (64 x 255 = 16,320).
 
 The weights are separable, and the hardware uses that. The horizontal phase h = (4-fx) a + fx b is 10 bits, the vertical phase (4-fy) h0 + fy h1 is 14 bits, and adding 8 and shifting by 4 gives the sample. This is the same integer sum as the formula, so it is bit-exact.
 
 Search
 ------
 
-Positions below are in pixels for steps 1 and 2 and in quarter pixels for steps 3 and 4. Clamping is per axis.
+Positions below are in pixels for steps 1 and 2 and in quarter pixels for steps 3 and 4. Only the first center is clamped, per axis.
 
 .. list-table::
    :header-rows: 1
@@ -47,24 +47,26 @@ Positions below are in pixels for steps 1 and 2 and in quarter pixels for steps 
      - 24, from c1 - 8
      - 2: 16 + 12
    * - 2
-     - c2 = clamp(w1, 2, 54)
+     - c2 = w1
      - c2 + k, k = -2..2 (5x5)
      - 12, from c2 - 2
      - 2: 10 + 9
    * - 3
-     - c3 = 4 clamp(w2, 1, 55)
+     - c3 = 4 w2
      - c3 + 2k, k = -1..1 (3x3)
      - 10, from c3/4 - 1
      - 1
    * - 4
      - c4 = w3
      - c4 + k, k = -1..1 (3x3)
-     - 10, see below
+     - 10, from floor((c4 - 1) / 4)
      - 1
 
-Here b is the block's position, pred the instruction's predictor and ws the winner of step s. The clamps keep every candidate and every tap with a non-zero weight inside the window. Step 1 reaches 8 pixels either side of its center and 7 more for the block, so its center must lie in [8, 48]. Step 2 reaches 2 either side, giving [2, 54]. Step 3 reaches half a pixel, and its right-hand taps reach one pixel beyond the block, giving [1, 55]. Step 4 then needs no clamp, since its candidates lie within three quarter pixels of an integer position in [1, 55].
+Here b is the block's position, pred the instruction's predictor and ws the winner of step s. Step 1 reaches 8 pixels either side of its center and 7 more for the block, so the clamp to [8, 48] keeps all of its candidates inside the window. Every later step is centered on the previous winner, even at the window's edge.
 
-Step 4 always reads 10 rows, starting at min(floor((c4 - 1) / 4), 54). When c4 is on a half pixel the search needs only 9 rows, and the tenth adds nothing.
+A candidate is valid when its position lies in [0, 56] pixels on each axis (0 to 224 in quarter pixels). It and every tap with a non-zero weight then lie inside the window. Only valid candidates take part in the argmin, and the others are excluded whatever their SAD. The center of steps 2 to 4 is a previous winner and always valid, so every step has a winner. For example, with a winner of step 2 at x = 0, step 3 tests x = 0 and +0.5 and excludes -0.5.
+
+Row and column numbers are taken modulo 64, so a step near the edge reads rows and columns past it. Only excluded candidates and taps of weight 0 use them, so the row count never depends on the position. The row pipeline of step 3 or 4 pairs each row with the one before it, so a candidate at y = 56 pairs row 63 with a wrapped row 0 at weight 0.
 
 A block reads 24 + 12 + 10 + 10 = 56 rows at 5 candidate rows and 28 + 19 + 10 + 10 = 67 at 3 or 4.
 
@@ -123,9 +125,9 @@ The block is one clock domain for the search and one for the register port.
    * - reference buffer
      - three 64-byte flop entries in load order
    * - instruction queue and issue
-     - pin skid buffer, four-entry queue, checks for a free slot, the reference block, the window and the enable
+     - pin skid buffer gated by the enable, four-entry queue, checks for a free slot, the reference block and the window
    * - sequencer
-     - two search slots, steps, passes, centers and clamps, read arbitration, row addresses, step turnaround
+     - two search slots, steps, passes, centers, read arbitration, row addresses, step turnaround
    * - row aligner
      - 24-pixel span of the 64-pixel row at the step's left edge
    * - interpolator
@@ -172,7 +174,7 @@ The pipeline from the edge that presents the address is:
    * - 7 to 9
      - argmin tree
    * - 10
-     - merge with the pass's best, next center and clamp
+     - merge with the pass's best and next center
    * - 11
      - address of the next step's first row, into the read register
 
@@ -181,6 +183,8 @@ Stage 11 writes the read register, whose outputs drive the SRAM inputs through a
 The read port is busy 56 cycles of every block, which is the floor. The cycle model in ``model/`` measures the rate and the turnaround for both arbiters, with the slots starting together and apart, before the RTL.
 
 In integer steps lane (ky, kx) takes the eight aligned pixels at x = c + step (kx) and adds the row of the reference block that row r meets, r - (c + step (ky)), when it lies in 0..7. In fractional steps lane (ky, kx) takes the interpolated row of its own horizontal and vertical phase. The interpolator passes integer steps through with the same latency, so every step uses the same pipeline.
+
+The aligner rotates the 64-pixel row, and row addresses wrap at 64, so a center at the window's edge needs no special case in the pipeline. The valid offsets of a step follow from its center alone. Stage 5 turns the slot's center into a valid mask for each axis, stage 6 combines the two masks into one exclusion bit for each lane, and the first argmin stage forces an excluded lane's key to the largest value, as it does for a lane that holds no candidate. The masks stay off the step loop, because a center is fixed for the whole step.
 
 Sizing
 ------

@@ -1,4 +1,4 @@
-// Row aligner, taking the 24-pixel span of a window row at the step's left edge.
+// Row aligner, taking the 24-pixel span of a window row at the step's left edge, modulo 64.
 module me_aligner (
   input  logic         clk,
   input  logic [255:0] rd_left,
@@ -17,14 +17,11 @@ module me_aligner (
 
   assign row = {rd_right, rd_left};
 
-  // Each level keeps only the pixels the later levels can still reach. Pixels past the
-  // right edge shift in as zero and only ever meet zero weights.
+  // Each level keeps only the pixels the later levels can still reach. The row rotates,
+  // so a span at the window's edge wraps round, and the wrapped pixels only ever meet
+  // excluded candidates or zero weights.
   for (genvar k = 0; k < 55; k++) begin : g_by32
-    if (k < 32) begin : g_inside
-      assign by32[k] = left_edge[5] ? row[k + 32] : row[k];
-    end else begin : g_outside
-      assign by32[k] = left_edge[5] ? 8'd0 : row[k];
-    end
+    assign by32[k] = left_edge[5] ? row[(k + 32) % 64] : row[k];
   end
 
   for (genvar k = 0; k < 39; k++) begin : g_by16

@@ -1,12 +1,14 @@
 // Argmin tree over the lane SADs of one pass, ordered by (SAD, rank).
-// The rank of each lane comes from the offset it holds in this step and pass, and lanes
-// that hold no candidate are forced to the largest key. The first stage comes after the
-// accumulator select in the lanes, so it folds pairs only, and the next two fold up to four.
+// The rank of each lane comes from the offset it holds in this step and pass. Lanes that
+// hold no candidate, or one outside the window, are forced to the largest SAD. The first
+// stage comes after the accumulator select in the lanes, so it folds pairs only, and the
+// next two fold up to four.
 module me_argmin #(
   parameter int CAND_ROWS = 3
 ) (
   input  logic                          clk,
   input  logic [5*CAND_ROWS-1:0][13:0]  lane_sad,
+  input  logic [5*CAND_ROWS-1:0]        excluded,
   input  logic                          fraction,
   input  logic                          pass,
   output logic [13:0]                   best_sad,
@@ -85,7 +87,7 @@ module me_argmin #(
       logic [5:0] key;
 
       assign key = fraction ? KEY_FRACTION : (pass ? KEY_PASS1 : KEY_PASS0);
-      assign lane_key_value[l] = {lane_sad[l] | {14{key[5]}}, key[4:0]};
+      assign lane_key_value[l] = {lane_sad[l] | {14{key[5] | excluded[l]}}, key[4:0]};
     end else begin : g_pad
       assign lane_key_value[l] = '1;
     end

@@ -1,7 +1,7 @@
 // Instruction queue and issue.
-// Instructions pass a pin register into a queue of four, whatever the enable.
-// The head issues once the enable is set, the engine has a free slot, its
-// reference block is loaded, the read buffer is full and a result position is free.
+// Instructions pass a pin register into a queue of four, and the enable closes the pin.
+// The head issues once the engine has a free slot, its reference block is loaded, the
+// read buffer is full and a result position is free, whatever the enable.
 // Issuing an instruction marked last moves the read side to the other buffer.
 
 module me_issue (
@@ -83,7 +83,7 @@ module me_issue (
     // The queue must have room for the pin register whether or not a new
     // instruction arrived, so ready counts one in whenever it was high.
     always_ff @(posedge clk) begin
-        instr_ready <= !rst_early && (rst || count_next + 3'(instr_ready) <= 3'd3);
+        instr_ready <= !rst_early && enable && (rst || count_next + 3'(instr_ready) <= 3'd3);
     end
 
     // issue
@@ -91,7 +91,7 @@ module me_issue (
 
     assign head = queue[read_ptr];
 
-    assign issue_valid = count != '0 && enable && ref_available && buffer_full[read_buffer] && reserve_ready;
+    assign issue_valid = count != '0 && ref_available && buffer_full[read_buffer] && reserve_ready;
     assign issue = issue_valid && issue_ready;
 
     always_ff @(posedge clk) begin

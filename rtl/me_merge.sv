@@ -1,4 +1,4 @@
-// Pass merge with the step's best, the next center and its clamp, and the result word.
+// Pass merge with the step's best, the next center and the result word.
 // The first pass of a two-pass step parks its winner and that winner's next center per
 // slot, and the second pass picks between the parked and its own. The winner of step 4 is
 // taken relative to the block position kept by the sequencer and leaves as the result.
@@ -77,32 +77,6 @@ module me_merge (
     endcase
   endfunction
 
-  // next center of one axis
-  function automatic logic [7:0] next_center(input logic [7:0] position, input logic [1:0] step);
-    logic [5:0] pixel;
-
-    pixel = position[7:2];
-    case (step)
-      2'd0: begin
-        if (pixel < 6'd2) begin
-          return 8'd8;
-        end else if (pixel > 6'd54) begin
-          return 8'd216;
-        end
-        return {pixel, 2'b00};
-      end
-      2'd1: begin
-        if (pixel < 6'd1) begin
-          return 8'd4;
-        end else if (pixel > 6'd55) begin
-          return 8'd220;
-        end
-        return {pixel, 2'b00};
-      end
-      default: return position;
-    endcase
-  endfunction
-
   // parked winner of the first pass
   logic [1:0][13:0] parked_sad;
   logic [1:0][4:0]  parked_rank;
@@ -124,8 +98,8 @@ module me_merge (
   assign base_y = (end_step == 2'd3) ? final_y[end_slot] : {1'b0, center_y[end_slot]};
   assign position_x = base_x + scale(offset[5:3], end_step);
   assign position_y = base_y + scale(offset[2:0], end_step);
-  assign tree_x = next_center(position_x[7:0], end_step);
-  assign tree_y = next_center(position_y[7:0], end_step);
+  assign tree_x = position_x[7:0];
+  assign tree_y = position_y[7:0];
 
   assign tree_wins = !end_pass || ({tree_sad, tree_rank} < {parked_sad[end_slot], parked_rank[end_slot]});
 

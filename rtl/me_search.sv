@@ -67,6 +67,10 @@ module me_search #(
   logic [1:0][3:0] final_block;
   logic [1:0][7:0] final_tag;
   logic [1:0][1:0] final_id;
+  logic [1:0][4:0] step_valid_x;
+  logic [1:0][4:0] step_valid_y;
+  logic [1:0][4:0] final_valid_x;
+  logic [1:0][4:0] final_valid_y;
 
   // merge to sequencer
   logic       step_done;
@@ -118,6 +122,10 @@ module me_search #(
     .final_block    (final_block),
     .final_tag      (final_tag),
     .final_id       (final_id),
+    .step_valid_x   (step_valid_x),
+    .step_valid_y   (step_valid_y),
+    .final_valid_x  (final_valid_x),
+    .final_valid_y  (final_valid_y),
     .release_valid  (release_valid),
     .release_buffer (release_buffer),
     .busy           (busy),
@@ -325,6 +333,27 @@ module me_search #(
     stage5_ref_valid <= ref_valid;
   end
 
+  // valid offsets of the row's step
+  logic [4:0] stage6_valid_x;
+  logic [4:0] stage6_valid_y;
+
+  always_ff @(posedge clk) begin
+    case (stage5_step)
+      2'd0: begin
+        stage6_valid_x <= '1;
+        stage6_valid_y <= '1;
+      end
+      2'd3: begin
+        stage6_valid_x <= final_valid_x[stage5_slot];
+        stage6_valid_y <= final_valid_y[stage5_slot];
+      end
+      default: begin
+        stage6_valid_x <= step_valid_x[stage5_slot];
+        stage6_valid_y <= step_valid_y[stage5_slot];
+      end
+    endcase
+  end
+
   // reference entry release
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -362,6 +391,33 @@ module me_search #(
     stage6_first <= stage5_first;
     stage6_pass_end <= stage5_pass_end;
     stage6_step_end <= stage5_step_end;
+  end
+
+  // lanes excluded by the window edge
+  logic [LANES-1:0] stage7_excluded;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_exclude
+    localparam int ROW = l / 5;
+    localparam int COLUMN = l % 5;
+    localparam int PASS0_ROW = (ROW < 5) ? ROW : 4;
+    localparam int PASS1_ROW = (ROW + CAND_ROWS < 5) ? ROW + CAND_ROWS : 4;
+    localparam int FRACTION_ROW = (ROW < 3) ? ROW + 1 : 4;
+
+    logic row_ok;
+
+    always_comb begin
+      if (stage6_step[1]) begin
+        row_ok = stage6_valid_y[FRACTION_ROW];
+      end else if (stage6_pass) begin
+        row_ok = stage6_valid_y[PASS1_ROW];
+      end else begin
+        row_ok = stage6_valid_y[PASS0_ROW];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage7_excluded[l] <= !(row_ok && stage6_valid_x[COLUMN]);
+    end
   end
 
   // accumulator clocks
@@ -426,6 +482,7 @@ module me_search #(
   ) u_argmin (
     .clk       (clk),
     .lane_sad  (lane_sad),
+    .excluded  (stage7_excluded),
     .fraction  (stage7_step[1]),
     .pass      (stage7_pass),
     .best_sad  (tree_sad),

@@ -52,6 +52,10 @@ module me_sequencer #(
   output logic [1:0][3:0] final_block,
   output logic [1:0][7:0] final_tag,
   output logic [1:0][1:0] final_id,
+  output logic [1:0][4:0] step_valid_x,
+  output logic [1:0][4:0] step_valid_y,
+  output logic [1:0][4:0] final_valid_x,
+  output logic [1:0][4:0] final_valid_y,
 
   output logic            release_valid,
   output logic            release_buffer,
@@ -105,6 +109,24 @@ module me_sequencer #(
   logic       grant_any;
   logic [1:0] grant;
   logic [1:0] take;
+
+  // Valid offsets of a step's grid on one axis. A candidate is valid when its position
+  // lies in 0 to 224 quarter pixels, since only the first center is clamped.
+  function automatic logic [4:0] offset_valid(input logic [7:0] center, input logic [1:0] step);
+    logic [4:0]        valid;
+    logic signed [9:0] position;
+
+    for (int k = -2; k <= 2; k++) begin
+      case (step)
+        2'd0:    position = $signed({2'b00, center}) + 10'(16 * k);
+        2'd1:    position = $signed({2'b00, center}) + 10'(4 * k);
+        2'd2:    position = $signed({2'b00, center}) + 10'(2 * k);
+        default: position = $signed({2'b00, center}) + 10'(k);
+      endcase
+      valid[k + 2] = position >= 10'sd0 && position <= 10'sd224;
+    end
+    return valid;
+  endfunction
 
   // first center of a new search
   logic signed [7:0] origin_x;
@@ -192,7 +214,7 @@ module me_sequencer #(
         end
         default: begin
           left[s] = lowest_x;
-          top[s] = (lowest_y > 6'd54) ? 6'd54 : lowest_y;
+          top[s] = lowest_y;
         end
       endcase
     end
@@ -281,6 +303,18 @@ module me_sequencer #(
       end else if (step_done && step_slot == 1'(s)) begin
         center_x[s] <= step_center_x;
         center_y[s] <= step_center_y;
+      end
+    end
+
+    // Step 4 keeps its masks apart, because a new search can take the slot and its center
+    // while the last rows of step 4 are still in the pipeline.
+    always_ff @(posedge clk) begin
+      if (slot_step[s] == 2'd3) begin
+        final_valid_x[s] <= offset_valid(center_x[s], 2'd3);
+        final_valid_y[s] <= offset_valid(center_y[s], 2'd3);
+      end else begin
+        step_valid_x[s] <= offset_valid(center_x[s], slot_step[s]);
+        step_valid_y[s] <= offset_valid(center_y[s], slot_step[s]);
       end
     end
 
