@@ -47,3 +47,33 @@ The plan was reviewed before any design work, against the requirement alone, in 
      - medium
      - The SDC derates the SRAM arcs by the ratio that the kit's flops show (1.4 at SS, 0.85 early at FF), and SRAM path figures are marked as estimates.
      - placed timing at SS and the stage-balance report (``runs/``)
+
+Second review
+-------------
+
+A second reading of the plan against the requirement, after the first full layout, found three more cases. Each was then run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 8
+     - Every window row holds 4x at column x and the reference rows are 0, 4, ..., 28, so the exact match is at x = 0. Block 0 with predictor (-8, 0) finds x = 0 with SAD 0 in step 1. The clamps then moved step 2 to x = 2 and step 3 to x = 1, so step 3 tested only 0.5, 1 and 1.5 and the search returned x = -63 quarter pixels with SAD 64. The model had the same clamps, so the bench passed. The same happens at every edge of the window.
+     - high
+     - Steps 2 to 4 are centered on the previous winner with no clamp. Candidates outside 0 to 56 pixels are excluded from the argmin, the aligner rotates the row and row addresses wrap, so the row counts stay fixed. Of the 156 results of the ``random`` and ``edges`` cases, 14 change under the new rule. In 13 the SAD falls (to 0 in three, from up to 234), and in one the different path ends 2 higher.
+     - bench ``window_edge`` (the case at all four edges, and random windows with winners on the edge), model tests at 3, 4 and 5 rows
+   * - 9
+     - The cache holds beat 51 of a window when ``rst_n`` alone is pulsed. Under plain valid/ready rules it sees only a stall and sends beat 51 after the reset, which the block stores as the left half of row 0. Every later window is shifted, and reference blocks and instructions lose their pairing, with no error shown.
+     - medium
+     - A beat carries no position, so the block cannot detect this. The interface and the integration notes require the fill and instruction sources to be reset with the block, drop what they hold and restart with beat 0 of a new window and its first instruction.
+     - bench ``reset_core`` (sources restart, with an assertion that they hold no transfer across the reset)
+   * - 10
+     - An instruction has been taken while its reference block is still on the fill bus, and ``cfg_rst_n`` alone clears the enable. The plan did not say which ports the enable closes. In the design as it stood, the fill port stayed open, but instructions were still taken into the queue while the enable was clear and only their start waited for it, so a taken instruction could sit without a result and software that waits for the block to drain hung.
+     - medium
+     - The enable closes ``instr_ready`` and nothing else. Every instruction taken runs to completion, the fill and result ports never depend on the enable, and windows can be loaded before the first enable.
+     - bench ``enable`` and ``reset_cfg``

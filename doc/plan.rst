@@ -70,7 +70,7 @@ Row and column numbers are taken modulo 64, so a step near the edge reads rows a
 
 A block reads 24 + 12 + 10 + 10 = 56 rows at 5 candidate rows and 28 + 19 + 10 + 10 = 67 at 3 or 4.
 
-The result is the winner w4 minus four times the block's position, in quarter pixels, with the SAD of w4. The vector lies within -159..+159 quarter pixels and fits 9 signed bits.
+The result is the winner w4 minus four times the block's position, in quarter pixels, with the SAD of w4. The vector lies within -160..+160 quarter pixels (w4 in 0 to 224, block positions 16 to 40) and fits 9 signed bits.
 
 Ties
 ----
@@ -184,7 +184,7 @@ The read port is busy 56 cycles of every block, which is the floor. The cycle mo
 
 In integer steps lane (ky, kx) takes the eight aligned pixels at x = c + step (kx) and adds the row of the reference block that row r meets, r - (c + step (ky)), when it lies in 0..7. In fractional steps lane (ky, kx) takes the interpolated row of its own horizontal and vertical phase. The interpolator passes integer steps through with the same latency, so every step uses the same pipeline.
 
-The aligner rotates the 64-pixel row, and row addresses wrap at 64, so a center at the window's edge needs no special case in the pipeline. The valid offsets of a step follow from its center alone. Stage 5 turns the slot's center into a valid mask for each axis, stage 6 combines the two masks into one exclusion bit for each lane, and the first argmin stage forces an excluded lane's key to the largest value, as it does for a lane that holds no candidate. The masks stay off the step loop, because a center is fixed for the whole step.
+The aligner rotates the 64-pixel row, and row addresses wrap at 64, so a center at the window's edge needs no special case in the pipeline. The valid offsets of a step follow from its center alone. Stage 5 turns the slot's center into a valid mask for each axis, stage 6 combines the two masks into one exclusion bit for each lane, and the first argmin stage forces an excluded lane's key to the largest value, as it does for a lane that holds no candidate. At 3 or 4 rows a whole pass can be excluded (the second pass of step 2 at the bottom edge holds only y = c + 1 and c + 2). Its best key is then the largest, so the merge keeps the first pass's best, which always holds the step's center. The masks stay off the step loop, because a center is fixed for the whole step.
 
 Sizing
 ------

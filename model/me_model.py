@@ -12,6 +12,9 @@ LANE_COLUMNS = 5
 ALIGN_SPAN = 24
 FRACTIONAL_ROWS = 10
 
+# Valid candidate positions in quarter pixels, on each axis
+POSITION_MAX = 4 * (WINDOW_SIZE - BLOCK_SIZE)
+
 # Rank of offset (kx, ky) in RANK_5X5[ky + 2][kx + 2]
 RANK_5X5 = (
     (21, 13, 9, 14, 22),
@@ -90,12 +93,12 @@ def step_center(step, block, pred_x, pred_y, winner):
     if step == 0:
         bx, by = block_origin(block)
         return (4 * _clamp(bx + pred_x, 8, 48), 4 * _clamp(by + pred_y, 8, 48))
-    wx, wy = winner
-    if step == 1:
-        return (4 * _clamp(wx // 4, 2, 54), 4 * _clamp(wy // 4, 2, 54))
-    if step == 2:
-        return (4 * _clamp(wx // 4, 1, 55), 4 * _clamp(wy // 4, 1, 55))
     return winner
+
+
+def valid_coordinate(q):
+    """True when a candidate coordinate in quarter pixels lies in [0, 56] pixels."""
+    return 0 <= q <= POSITION_MAX
 
 
 # Direct search
@@ -114,6 +117,8 @@ def search_steps(window, ref, block, pred_x, pred_y):
         for ky in range(-radius, radius + 1):
             for kx in range(-radius, radius + 1):
                 qx, qy = cx + spacing * kx, cy + spacing * ky
+                if not (valid_coordinate(qx) and valid_coordinate(qy)):
+                    continue
                 key = (candidate_sad(window, ref, qx, qy), offset_rank(kx, ky))
                 if best is None or key < best[0]:
                     best = (key, (qx, qy))
@@ -165,18 +170,23 @@ def rank_table(cand_rows):
             for passes in lane_offsets(cand_rows)]
 
 
-def step_rows(step, center_y, rows):
-    """Window rows read by one pass of a step whose candidate rows have offsets rows."""
+def pass_extent(step, center_y, rows):
+    """First row and row count of one pass, before the row address wraps."""
     spacing = STEPS[step][0]
     top = center_y + spacing * rows[0]
     bottom = center_y + spacing * rows[-1]
     if spacing % 4 == 0:
-        return list(range(top // 4, bottom // 4 + BLOCK_SIZE))
+        return top // 4, bottom // 4 - top // 4 + BLOCK_SIZE
 
-    # Fractional steps always read ten rows, held inside the window, so the
-    # row count does not depend on the center's phase.
-    first = min(top // 4, WINDOW_SIZE - FRACTIONAL_ROWS)
-    return list(range(first, first + FRACTIONAL_ROWS))
+    # Fractional steps always read ten rows, so the row count does not depend
+    # on the center's phase. At a half-pixel center the tenth row adds nothing.
+    return top // 4, FRACTIONAL_ROWS
+
+
+def step_rows(step, center_y, rows):
+    """Window rows read by one pass of a step whose candidate rows have offsets rows."""
+    first, count = pass_extent(step, center_y, rows)
+    return [(first + i) % WINDOW_SIZE for i in range(count)]
 
 
 # Pipelined search
@@ -201,8 +211,7 @@ def _argmin_tree(entries):
 
 
 def _aligned_row(window_row, left):
-    span = window_row[left:left + ALIGN_SPAN]
-    return span + [0] * (ALIGN_SPAN - len(span))
+    return [window_row[(left + i) % WINDOW_SIZE] for i in range(ALIGN_SPAN)]
 
 
 def search_block_pipelined(window, ref, block, pred_x, pred_y, cand_rows=5):
@@ -228,6 +237,11 @@ def search_block_pipelined(window, ref, block, pred_x, pred_y, cand_rows=5):
             x, fx = divmod(cx + spacing * kx, 4)
             columns[kx] = (x - left, fx)
 
+        # Valid masks
+        side = range(-radius, radius + 1)
+        valid_x = {k: valid_coordinate(cx + spacing * k) for k in side}
+        valid_y = {k: valid_coordinate(cy + spacing * k) for k in side}
+
         step_best = None
         step_reads = []
         for pass_index, pass_rows in enumerate(step_passes(step, cand_rows)):
@@ -235,11 +249,14 @@ def search_block_pipelined(window, ref, block, pred_x, pred_y, cand_rows=5):
             accumulator = [0] * lane_count
             rows_summed = [0] * lane_count
             previous = None
+            first = pass_extent(step, cy, pass_rows)[0]
             rows = step_rows(step, cy, pass_rows)
             step_reads.append(rows)
 
-            for r in rows:
-                aligned = _aligned_row(window[r], left)
+            # Lanes count rows from the pass's first row, so r runs past the
+            # window's edge while the address wraps.
+            for r, address in enumerate(rows, first):
+                aligned = _aligned_row(window[address], left)
 
                 if integer:
                     for lane, offset in enumerate(lanes):
@@ -284,6 +301,12 @@ def search_block_pipelined(window, ref, block, pred_x, pred_y, cand_rows=5):
                     raise AssertionError(
                         f"step {step + 1} pass {pass_index} lane {lane} summed "
                         f"{rows_summed[lane]} rows")
+
+                # An excluded lane may hold wrapped pixels and enters as idle.
+                kx, ky = offset
+                if not (valid_x[kx] and valid_y[ky]):
+                    entries.append(None)
+                    continue
                 entries.append((accumulator[lane], ranks[step][pass_index][lane],
                                 offset))
             step_best = _better(step_best, _argmin_tree(entries))

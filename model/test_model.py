@@ -25,6 +25,54 @@ def cut_ref(window, qx, qy):
     return [[model.sample(window, qx + 4 * i, qy + 4 * j) for i in range(8)] for j in range(8)]
 
 
+def edge_case(edge):
+    """Ramp window whose exact match lies on one edge, with a predictor that reaches it."""
+    ramp = [4 * x for x in range(64)]
+    ref_ramp = [4 * i for i in range(8)]
+    block, pred, vector = 0, -8, -64
+    if edge in ("right", "bottom"):
+        ramp = ramp[::-1]
+        ref_ramp = [4 * (7 - i) for i in range(8)]
+        block, pred, vector = 3, 8, 64
+    window = [list(ramp) for _ in range(64)]
+    ref = [list(ref_ramp) for _ in range(8)]
+    if edge in ("left", "right"):
+        return window, ref, block, pred, 0, (vector, 0, 0)
+
+    # Top and bottom are the transposes
+    window = [list(column) for column in zip(*window)]
+    ref = [list(column) for column in zip(*ref)]
+    block = 12 if edge == "bottom" else 0
+    return window, ref, block, 0, pred, (0, vector, 0)
+
+
+def excluded_steps(trace):
+    """Steps of a trace that hold at least one candidate outside the window."""
+    steps = set()
+    for step, result in enumerate(trace):
+        for qx, qy, _, _ in all_candidates(result, step):
+            if not (model.valid_coordinate(qx) and model.valid_coordinate(qy)):
+                steps.add(step)
+    return steps
+
+
+def wrapped_columns(trace):
+    """True when a lane of some step reads a pixel or tap past the left or right edge."""
+    for step, result in enumerate(trace):
+        spacing, radius = model.STEPS[step]
+        cx = result.center[0]
+        low = (cx - spacing * radius) // 4
+        high = (cx + spacing * radius) // 4 + 7 + (spacing % 4 != 0)
+        if low < 0 or high > 63:
+            return True
+    return False
+
+
+def wrapped_rows(reads):
+    return any(b != a + 1 for step_reads in reads for rows in step_reads
+               for a, b in zip(rows, rows[1:]))
+
+
 def all_candidates(trace_step, step):
     spacing, radius = model.STEPS[step]
     cx, cy = trace_step.center
@@ -114,20 +162,35 @@ def test_hand_worked_gradient():
     assert model.search_block(window, ref, 0, 0, 0) == (-42, -42, 64 * 11)
 
 
-def test_hand_worked_low_clamps():
+def test_hand_worked_low_corner():
     window = gradient_window()
     ref = [[i + j for i in range(8)] for j in range(8)]
     trace = model.search_steps(window, ref, 0, -32, -32)
-    assert [step.center for step in trace] == [(32, 32), (8, 8), (4, 4), (2, 2)]
-    assert model.search_block(window, ref, 0, -32, -32) == (-62, -62, 64)
+    assert [step.center for step in trace] == [(32, 32), (0, 0), (0, 0), (0, 0)]
+    assert model.search_block(window, ref, 0, -32, -32) == (-64, -64, 0)
 
 
-def test_hand_worked_high_clamps():
+def test_hand_worked_high_corner():
     window = [[x + 2 * y for x in range(64)] for y in range(64)]
     ref = [[168 + i + 2 * j for i in range(8)] for j in range(8)]
     trace = model.search_steps(window, ref, 15, 31, 31)
-    assert [step.center for step in trace] == [(192, 192), (216, 216), (220, 220), (222, 222)]
-    assert model.search_block(window, ref, 15, 31, 31) == (62, 62, 64)
+    assert [step.center for step in trace] == [(192, 192), (224, 224), (224, 224), (224, 224)]
+    assert model.search_block(window, ref, 15, 31, 31) == (64, 64, 0)
+
+
+@pytest.mark.parametrize("edge", ("left", "right", "top", "bottom"))
+def test_exact_match_on_edge(edge):
+    window, ref, block, pred_x, pred_y, expected = edge_case(edge)
+    assert model.search_block(window, ref, block, pred_x, pred_y) == expected
+    for cand_rows in CAND_ROWS:
+        pipelined = model.search_block_pipelined(window, ref, block, pred_x, pred_y, cand_rows)
+        assert tuple(pipelined[:3]) == expected, cand_rows
+
+    # Steps 2 to 4 sit on the edge and exclude the candidates beyond it
+    trace = model.search_steps(window, ref, block, pred_x, pred_y)
+    assert all(step.winner == trace[-1].winner and step.sad == 0 for step in trace)
+    assert [step.center for step in trace[1:]] == [trace[-1].winner] * 3
+    assert excluded_steps(trace) == {1, 2, 3}
 
 
 def test_flat_window_returns_centers():
@@ -154,9 +217,13 @@ def test_sad_and_vector_ranges():
     window = gradient_window()
     ref = [[i + j for i in range(8)] for j in range(8)]
     mv_x, _, _ = model.search_block(window, ref, 3, -32, 0)
-    assert mv_x == 2 - 160
-    word = model.encode_result(-159, 159, 16320, 0, 3)
-    assert model.decode_result(word)["mv_x"] == -159
+    assert mv_x == -160
+
+    window, ref, _, _, _, _ = edge_case("bottom")
+    assert model.search_block(window, ref, 0, 0, 31) == (0, 160, 0)
+    word = model.encode_result(-160, 160, 16320, 0, 3)
+    assert model.decode_result(word)["mv_x"] == -160
+    assert model.decode_result(word)["mv_y"] == 160
 
 
 def smooth_window(rng, cell=8):
@@ -271,33 +338,95 @@ def test_pipelined_ties():
     assert tie_won_by_later_pass >= 10
 
 
-def test_pipelined_beyond_clamps():
-    rng = random.Random(24)
-    window = gradient_window()
-    clamps = set()
-    cases = [(0, -32, -32, [[i + j for i in range(8)] for j in range(8)]),
-             (15, 31, 31, [[112 + i + j for i in range(8)] for j in range(8)]),
-             (3, 31, -32, [[56 + i + j for i in range(8)] for j in range(8)]),
-             (12, -32, 31, [[56 + i + j for i in range(8)] for j in range(8)])]
-    for _ in range(40):
+def edge_pred(rng):
+    return rng.choice((rng.randint(-32, -20), rng.randint(20, 31), rng.randint(-32, 31)))
+
+
+def edge_coordinate(rng):
+    return rng.choice((rng.randint(0, 12), rng.randint(212, 224), rng.randint(0, 224)))
+
+
+def edge_searches(rng, count):
+    """Random searches driven toward the window's edges and corners."""
+    for n in range(count):
         block = rng.randrange(16)
-        pred_x, pred_y = rng.choice((-32, 31)), rng.choice((-32, 31))
-        cases.append((block, pred_x, pred_y, random_ref(rng)))
-    random_content = random_window(rng)
-    for block, pred_x, pred_y, ref in cases:
-        for content in (window, random_content):
-            trace = assert_same_search(content, ref, block, pred_x, pred_y)
-            bx, by = model.block_origin(block)
-            for axis, base, pred in ((0, bx, pred_x), (1, by, pred_y)):
-                if not 8 <= base + pred <= 48:
-                    clamps.add(1)
-                if trace[1].center[axis] != 4 * (trace[0].winner[axis] // 4):
-                    clamps.add(2)
-                if trace[2].center[axis] != 4 * (trace[1].winner[axis] // 4):
-                    clamps.add(3)
-                if trace[3].center[axis] // 4 == 55 and trace[3].center[axis] % 4 == 2:
-                    clamps.add(4)
-    assert clamps == {1, 2, 3, 4}
+        bx, by = model.block_origin(block)
+        kind = n % 4
+
+        # Exact match near an edge, with a predictor toward it
+        if kind == 0:
+            window = smooth_window(rng)
+            qx, qy = edge_coordinate(rng), edge_coordinate(rng)
+            pred_x = max(-32, min(31, qx // 4 - bx + rng.randint(-4, 4)))
+            pred_y = max(-32, min(31, qy // 4 - by + rng.randint(-4, 4)))
+            yield window, cut_ref(window, qx, qy), block, pred_x, pred_y
+
+        # Noisy ramp falling toward an edge or corner, against a dark block
+        elif kind == 1:
+            slope_x, slope_y = rng.choice((-3, 0, 3)), rng.choice((-3, 3))
+            if rng.random() < 0.5:
+                slope_x, slope_y = slope_y, slope_x
+            window = [[max(0, min(255, 128 + (slope_x * (2 * x - 63) + slope_y * (2 * y - 63)) // 2
+                                  + rng.randint(-8, 8)))
+                       for x in range(64)] for y in range(64)]
+            yield (window, random_ref(rng, 0, 20), block, edge_pred(rng),
+                   edge_pred(rng))
+
+        # Noise with predictors past the first clamp
+        elif kind == 2:
+            ref = random_ref(rng)
+            if rng.random() < 0.5:
+                ref = cut_ref(random_window(rng), rng.randint(0, 224), rng.randint(0, 224))
+            yield (random_window(rng), ref, block, rng.choice((-32, 31)),
+                   rng.choice((-32, 31)))
+
+        # Edge ramps with noise
+        else:
+            window, ref, block, pred_x, pred_y, _ = edge_case(
+                rng.choice(("left", "right", "top", "bottom")))
+            window = [[max(0, min(255, v + rng.randint(-3, 3))) for v in row] for row in window]
+            yield window, ref, block, pred_x, pred_y
+
+
+def test_winners_stay_in_window():
+    rng = random.Random(24)
+    on_edge = 0
+    for window, ref, block, pred_x, pred_y in edge_searches(rng, 120):
+        trace = model.search_steps(window, ref, block, pred_x, pred_y)
+        bx, by = model.block_origin(block)
+        c1 = (4 * min(48, max(8, bx + pred_x)), 4 * min(48, max(8, by + pred_y)))
+        assert trace[0].center == c1
+        for step in range(1, 4):
+            assert trace[step].center == trace[step - 1].winner, (step, block, pred_x, pred_y)
+        for result in trace:
+            assert all(0 <= q <= 224 for q in result.winner), (block, pred_x, pred_y)
+        on_edge += any(q in (0, 224) for q in trace[-1].winner)
+    assert on_edge >= 30
+
+
+def test_pipelined_at_edges():
+    rng = random.Random(25)
+    gradient = gradient_window()
+    cases = [(gradient, [[i + j for i in range(8)] for j in range(8)], 0, -32, -32),
+             (gradient, [[112 + i + j for i in range(8)] for j in range(8)], 15, 31, 31),
+             (gradient, [[56 + i + j for i in range(8)] for j in range(8)], 3, 31, -32),
+             (gradient, [[56 + i + j for i in range(8)] for j in range(8)], 12, -32, 31)]
+    cases += [edge_case(edge)[:5] for edge in ("left", "right", "top", "bottom")]
+    cases += list(edge_searches(rng, 200))
+
+    excluded = {1: 0, 2: 0, 3: 0}
+    row_wraps = 0
+    column_wraps = 0
+    for window, ref, block, pred_x, pred_y in cases:
+        trace = assert_same_search(window, ref, block, pred_x, pred_y)
+        reads = model.search_block_pipelined(window, ref, block, pred_x, pred_y, 3).reads
+        for step in excluded_steps(trace):
+            excluded[step] += 1
+        row_wraps += wrapped_rows(reads)
+        column_wraps += wrapped_columns(trace)
+    assert min(excluded.values()) >= 40, excluded
+    assert row_wraps >= 40
+    assert column_wraps >= 40
 
 
 # Rows read
@@ -307,7 +436,7 @@ def planned_rows(trace, cand_rows):
     c2 = trace[1].center[1] // 4
     c3 = trace[2].center[1]
     c4 = trace[3].center[1]
-    step4 = min((c4 - 1) // 4, 54)
+    step4 = (c4 - 1) // 4
     if cand_rows == 5:
         return [[(c1 - 8, 24)], [(c2 - 2, 12)], [(c3 // 4 - 1, 10)], [(step4, 10)]]
     if cand_rows == 4:
@@ -328,19 +457,24 @@ def test_rows_read_per_step(cand_rows, total):
         ref = cut_ref(gradient, rng.randint(0, 223), rng.randint(0, 223))
         cases.append((gradient, rng.randrange(16), rng.randint(-32, 31), rng.randint(-32, 31), ref))
 
-    row_clamped = 0
+    for edge in ("top", "bottom"):
+        window, ref, block, pred_x, pred_y, _ = edge_case(edge)
+        cases.append((window, block, pred_x, pred_y, ref))
+
+    wraps = [0] * 4
     for window, block, pred_x, pred_y, ref in cases:
         trace = model.search_steps(window, ref, block, pred_x, pred_y)
         reads = model.search_block_pipelined(window, ref, block, pred_x, pred_y, cand_rows).reads
         expected = planned_rows(trace, cand_rows)
-        for step_reads, step_plan in zip(reads, expected):
-            assert [(rows[0], len(rows)) for rows in step_reads] == step_plan
-            for rows in step_reads:
-                assert rows == list(range(rows[0], rows[0] + len(rows)))
-                assert 0 <= rows[0] and rows[-1] <= 63
+        for step, (step_reads, step_plan) in enumerate(zip(reads, expected)):
+            assert step_reads == [[(first + i) % 64 for i in range(count)]
+                                  for first, count in step_plan]
+            wraps[step] += any(not 0 <= first <= 64 - count for first, count in step_plan)
         assert sum(len(rows) for step_reads in reads for rows in step_reads) == total
-        row_clamped += (trace[3].center[1] - 1) // 4 > 54
-    assert row_clamped >= 1
+
+    # Step 1 is clamped and never wraps
+    assert wraps[0] == 0
+    assert min(wraps[1:]) >= 4, wraps
 
 
 # Port words
@@ -366,7 +500,7 @@ def test_expected_result_word():
     window = gradient_window()
     ref = [[i + j for i in range(8)] for j in range(8)]
     word = model.expected_result(window, ref, model.encode_instruction(0, -32, -32, 0, 9))
-    assert word == model.encode_result(-62, -62, 64, 9, 0)
+    assert word == model.encode_result(-64, -64, 0, 9, 0)
 
 
 def test_window_beats():
