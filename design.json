@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=window_edge +seed=2",
       "+test=edges +seed=3",
       "+test=order +seed=4",
       "+test=together",

@@ -22,6 +22,7 @@ module osoyoos_me_tb;
   localparam int SNAPSHOT_WAIT = 32;
   localparam longint RUN_LIMIT = 400000;
   localparam longint STUCK_LIMIT = 30000;
+  localparam int DRAIN_LIMIT = 5000;
   localparam real CFG_PERIOD_NS = 4.0;
 
   // Run options
@@ -124,6 +125,17 @@ module osoyoos_me_tb;
     return count;
   endfunction
 
+  // Fill entry that carries the first half of a reference block
+  function automatic int ref_beat(int block);
+    int seen = 0;
+    for (int i = 0; i < fill_total; i++)
+      if (fill_mem[i + 1][256]) begin
+        if (seen == 2 * block) return i;
+        seen++;
+      end
+    return fill_total;
+  endfunction
+
   // Traffic state, owned by the drivers below
   int fill_next = 0;
   int instr_next = 0;
@@ -136,6 +148,7 @@ module osoyoos_me_tb;
   int fill_limit = 255;
   int instr_limit = 255;
   int fill_stop = FILL_DEPTH;
+  int instr_stop = INSTR_DEPTH;
   int fill_gap_pct = 0;
   int instr_gap_pct = 0;
   int stall_pct = 0;
@@ -243,40 +256,54 @@ module osoyoos_me_tb;
     rst_n = 1'b1;
   endtask
 
-  // Fill driver
-  always @(posedge clk) begin
-    if (fill_valid && fill_ready) begin
-      fill_next++;
-      beats_total++;
-      last_progress = cycle;
-    end
-    if (fill_reoffer || !fill_valid || fill_ready) begin
-      fill_reoffer = 1'b0;
-      if (fill_next < fill_total && fill_next < fill_stop && fill_owner(fill_next) <= fill_limit
-          && !traffic_idle && $urandom_range(99) >= fill_gap_pct) begin
-        fill_valid <= 1'b1;
-        fill_ref <= fill_mem[fill_next + 1][256];
-        fill_data <= fill_mem[fill_next + 1][255:0];
-      end else begin
-        fill_valid <= 1'b0;
+  // Fill driver. It is reset with the block, so it drops its beat when rst_n falls and
+  // starts the stream again from its first beat.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      fill_next = 0;
+    end else begin
+      if (fill_valid && fill_ready) begin
+        fill_next++;
+        beats_total++;
+        last_progress = cycle;
+      end
+      if (fill_reoffer || !fill_valid || fill_ready) begin
+        fill_reoffer = 1'b0;
+        if (fill_next < fill_total && fill_next < fill_stop && fill_owner(fill_next) <= fill_limit
+            && !traffic_idle && $urandom_range(99) >= fill_gap_pct) begin
+          fill_valid <= 1'b1;
+          fill_ref <= fill_mem[fill_next + 1][256];
+          fill_data <= fill_mem[fill_next + 1][255:0];
+        end else begin
+          fill_valid <= 1'b0;
+        end
       end
     end
   end
 
-  // Instruction driver
-  always @(posedge clk) begin
-    if (instr_valid && instr_ready) begin
-      instr_next++;
-      last_progress = cycle;
-    end
-    if (instr_reoffer || !instr_valid || instr_ready) begin
-      instr_reoffer = 1'b0;
-      if (instr_next < instr_total && instr_owner(instr_next) <= instr_limit
-          && !traffic_idle && $urandom_range(99) >= instr_gap_pct) begin
-        instr_valid <= 1'b1;
-        instr_data <= instr_mem[instr_next + 1][47:0];
-      end else begin
-        instr_valid <= 1'b0;
+  // Instruction driver, reset with the block like the fill driver
+  longint instr_cycle [INSTR_DEPTH];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      instr_valid <= 1'b0;
+      instr_next = 0;
+    end else begin
+      if (instr_valid && instr_ready) begin
+        instr_cycle[instr_next] = cycle;
+        instr_next++;
+        last_progress = cycle;
+      end
+      if (instr_reoffer || !instr_valid || instr_ready) begin
+        instr_reoffer = 1'b0;
+        if (instr_next < instr_total && instr_next < instr_stop && instr_owner(instr_next) <= instr_limit
+            && !traffic_idle && $urandom_range(99) >= instr_gap_pct) begin
+          instr_valid <= 1'b1;
+          instr_data <= instr_mem[instr_next + 1][47:0];
+        end else begin
+          instr_valid <= 1'b0;
+        end
       end
     end
   end
@@ -288,6 +315,15 @@ module osoyoos_me_tb;
                      value[47:44]);
   endfunction
 
+  // Final position on the window's edge, 0 or 224 quarter pixels on either axis
+  function automatic bit on_window_edge(logic [47:0] value);
+    int x = 64 + 32 * int'(value[41:40]) + int'($signed(value[8:0]));
+    int y = 64 + 32 * int'(value[43:42]) + int'($signed(value[17:9]));
+    return x == 0 || x == 224 || y == 0 || y == 224;
+  endfunction
+
+  int edge_results = 0;
+
   always @(posedge clk) begin
     if (result_valid && result_ready) begin
       if (result_next >= instr_total)
@@ -296,6 +332,7 @@ module osoyoos_me_tb;
         fail($sformatf("result %0d differs from the model: got %s, model %s", result_next,
                        result_text(result_data), result_text(result_mem[result_next + 1])));
       result_cycle[result_next] = cycle;
+      edge_results += int'(on_window_edge(result_data));
       result_next++;
       results_checked++;
       results_total++;
@@ -324,9 +361,9 @@ module osoyoos_me_tb;
       else begin
         assert (!result_stalled || (result_valid && result_data == result_held))
           else fail("result_valid dropped or result_data changed while stalled");
-        assert (!fill_stalled || (fill_valid && {fill_ref, fill_data} == fill_held))
+        assert (!rst_n || !fill_stalled || (fill_valid && {fill_ref, fill_data} == fill_held))
           else fail("bench changed a stalled fill beat");
-        assert (!instr_stalled || (instr_valid && instr_data == instr_held))
+        assert (!rst_n || !instr_stalled || (instr_valid && instr_data == instr_held))
           else fail("bench changed a stalled instruction");
         assert (!result_valid || result_data[47:44] == 4'd0)
           else fail($sformatf("reserved result bits set: %s", result_text(result_data)));
@@ -334,9 +371,13 @@ module osoyoos_me_tb;
 
       // edge 4 after release is the first that can take a transfer
       if (rst_n && core_edge_now() == 4)
-        assert ((!fill_valid || fill_ready) && (!instr_valid || instr_ready))
+        assert ((!fill_valid || fill_ready) && (!instr_valid || instr_ready || !enable_logged()))
           else fail("transfer offered before core reset release not taken at edge 4");
     end
+    // the sources are reset with the block and offer nothing while the pin is low
+    if (!rst_n)
+      assert (!fill_valid && !instr_valid)
+        else fail($sformatf("fill_valid %b instr_valid %b while rst_n is low", fill_valid, instr_valid));
     fill_stalled = fill_valid && !fill_ready;
     instr_stalled = instr_valid && !instr_ready;
     result_stalled = result_valid && !result_ready;
@@ -349,6 +390,9 @@ module osoyoos_me_tb;
   bit last_ack = 1'b0;
   bit last_req = 1'b0;
   bit last_we = 1'b0;
+  logic [7:0] last_addr = '0;
+  logic [31:0] last_wdata = '0;
+  realtime last_time = 0;
 
   int ack_edge = 0;
 
@@ -366,9 +410,64 @@ module osoyoos_me_tb;
       ack_edge <= cfg_rst_n ? cfg_edge_now() : -cfg_edge_now();
       last_progress = cycle;
     end
+
+    // the acknowledge shows that the previous edge performed the write
+    if (csr_ack && last_we && last_addr[7:2] == ADDR_CONTROL[7:2])
+      log_enable(last_time, last_wdata[0]);
+    if (!cfg_rst_n && cfg_edge_now() == 4)
+      log_enable($realtime, 1'b0);
     last_ack = csr_ack;
     last_req = csr_req;
     last_we = csr_we;
+    last_addr = csr_addr;
+    last_wdata = csr_wdata;
+    last_time = $realtime;
+  end
+
+  // The enable at the instruction port. Every CONTROL write and register-port reset is logged
+  // with the time of the cfg_clk edge that performed it, and instr_ready must be low from the
+  // ENABLE_EDGE-th clk edge after a clear. A write is known only when its acknowledge is seen a
+  // cfg_clk cycle later, so instr_ready is checked from a log of the clk edges, ENABLE_LAG late.
+  localparam int ENABLE_EDGE = 4;
+  localparam int ENABLE_LAG = 16;
+  realtime enable_time [$];
+  bit enable_value [$];
+  bit ready_log [64];
+  realtime clk_time [64];
+
+  function automatic void log_enable(realtime at, bit value);
+    int place = enable_time.size();
+    while (place > 0 && enable_time[place - 1] > at) place--;
+    enable_time.insert(place, at);
+    enable_value.insert(place, value);
+  endfunction
+
+  function automatic bit enable_logged();
+    return enable_value.size() > 0 && enable_value[enable_value.size() - 1];
+  endfunction
+
+  // clk edges after a time, up to and including the logged edge of cycle, counted up to ENABLE_EDGE
+  function automatic int edges_since(realtime from, longint at);
+    int count = 0;
+    while (count < ENABLE_EDGE && at >= count && clk_time[(at - count) % 64] > from) count++;
+    return count;
+  endfunction
+
+  function automatic bit port_closed(longint at);
+    for (int i = enable_time.size() - 1; i >= 0; i--)
+      if (enable_time[i] < clk_time[at % 64]) begin
+        if (enable_value[i]) return 1'b0;
+        if (edges_since(enable_time[i], at) >= ENABLE_EDGE) return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    ready_log[cycle % 64] = instr_ready;
+    clk_time[cycle % 64] = $realtime;
+    if (cycle >= ENABLE_LAG && port_closed(cycle - ENABLE_LAG) && ready_log[(cycle - ENABLE_LAG) % 64])
+      fail($sformatf("instr_ready high at clk cycle %0d, %0d clk edges or more after the enable was cleared",
+                     cycle - ENABLE_LAG, ENABLE_EDGE));
   end
 
   // Register accesses, each started at a rising edge of cfg_clk
@@ -528,7 +627,7 @@ module osoyoos_me_tb;
     expect_status(32'h0, "both buffers empty at the end");
     csr_read(ADDR_STEP_GAP, step_gap);
     $display("FIGURE step_gap %0d", step_gap);
-    $display("results checked: %0d", results_checked);
+    $display("results checked: %0d, %0d of them on a window edge", results_checked, edge_results);
     if (results_checked == 0) fail("no result checked");
     $display("BENCH PASS");
     $finish;
@@ -583,7 +682,9 @@ module osoyoos_me_tb;
     wait_results(instr_total);
   endtask
 
-  // Latency depends only on the traffic, so every pair comes out on the same schedule
+  // Each window and both its reference blocks are loaded with the port closed, so the two
+  // searches start as soon as the enable lets the instructions in. Latency depends only on
+  // the traffic, so every pair comes out on the same schedule.
   task automatic run_together();
     logic [31:0] step_gap;
     longint enabled_at, first_latency, spacing;
@@ -597,10 +698,10 @@ module osoyoos_me_tb;
       set_enable(1'b0);
       cfg_wait(8);
       set_limit(window);
-      while (fill_next < fill_through(window) || instr_next < instr_through(window)) @(posedge clk);
+      while (fill_next < fill_through(window)) @(posedge clk);
       cfg_wait(SNAPSHOT_WAIT);
       expect_status(window % 2 ? 32'h8 : 32'h2, "window complete before the enable");
-      if (result_next != instr_through(window - 1)) fail("search started with the enable cleared");
+      if (instr_next != instr_through(window - 1)) fail("instruction taken with the enable cleared");
       set_enable(1'b1);
       enabled_at = cycle;
       wait_results(instr_through(window));
@@ -627,6 +728,8 @@ module osoyoos_me_tb;
     end
   endtask
 
+  // Windows drained one at a time. After the first, the port closes part-way through each
+  // window and the block must finish every instruction it has taken before it opens again.
   task automatic run_drain();
     int windows;
     set_limit(0);
@@ -636,6 +739,12 @@ module osoyoos_me_tb;
     windows = instr_owner(instr_total - 1) + 1;
     for (int window = 0; window < windows; window++) begin
       set_limit(window);
+      if (window > 0) begin
+        while (instr_next < (instr_through(window - 1) + instr_through(window) + 1) / 2) @(posedge clk);
+        set_enable(1'b0);
+        check_drained($sformatf("window %0d closed part-way", window));
+        set_enable(1'b1);
+      end
       wait_results(instr_through(window));
       if (fill_next != fill_through(window) || instr_next != instr_through(window))
         fail($sformatf("drained window %0d left traffic behind: fill %0d of %0d, instructions %0d of %0d", window, fill_next, fill_through(window), instr_next, instr_through(window)));
@@ -646,44 +755,82 @@ module osoyoos_me_tb;
     set_limit(255);
   endtask
 
-  // With the enable cleared, results stop after those started and the queue fills
-  task automatic check_stopped(int results_before, string what);
-    int after, pending;
-    longint ready_high = 0;
-    clk_wait(900);
-    after = result_next - results_before;
-    if (after > 4) fail($sformatf("%s: %0d results after the enable fell", what, after));
-    for (int i = 0; i < 1500; i++) begin
+  // With the port closed, every instruction already taken finishes and no other is taken
+  task automatic check_drained(string what);
+    int taken, waited = 0;
+    clk_wait(2 * ENABLE_LAG);
+    taken = instr_next;
+    while (result_next < taken && waited < DRAIN_LIMIT) begin
       @(posedge clk);
-      if (instr_ready && i >= 500) ready_high++;
+      waited++;
     end
-    if (result_next != results_before + after) fail($sformatf("%s: a search started with the enable cleared", what));
-    pending = instr_next - result_next;
-    $display("%s: %0d results after the enable fell, %0d instructions held", what, after, pending);
-    if (instr_next < instr_total && (ready_high != 0 || pending < 4 || pending > 6))
-      fail($sformatf("%s: instr_ready high %0d cycles with %0d instructions held", what, ready_high, pending));
+    if (result_next < taken)
+      fail($sformatf("%s: %0d of %0d instructions taken have no result after %0d cycles", what,
+                     taken - result_next, taken, DRAIN_LIMIT));
+    clk_wait(400);
+    if (instr_next != taken) fail($sformatf("%s: instruction taken with the enable cleared", what));
+    $display("%s: all %0d instructions taken have finished, %0d wait at the port", what, taken,
+             instr_total - taken);
   endtask
 
   task automatic wait_result_edge();
     do @(posedge clk); while (!(result_valid && result_ready));
   endtask
 
+  // instr_ready around the last clear, and the instructions taken after its acknowledging edge
+  task automatic report_closing(int first);
+    longint after = cycle;
+    string ready = "";
+    int late = 0;
+    clk_wait(8);
+    while (clk_time[(after - 1) % 64] > enable_time[enable_time.size() - 1]) after--;
+    for (int k = 1; k <= 6; k++) ready = {ready, ready_log[(after + k - 1) % 64] ? "1" : "0"};
+    for (int i = first; i < instr_next; i++) late += int'(instr_cycle[i] >= after);
+    $display("enable cleared: %0d instructions taken, %0d after the acknowledging edge, instr_ready at clk edges 1 to 6 after it %s",
+             instr_next - first, late, ready);
+  endtask
+
   task automatic run_enable();
-    int stopped_at;
+    int held;
     load_case("enable");
     no_pressure();
+
+    // window 0 and all its reference blocks load before the first enable, while its
+    // instructions wait at the closed port
+    set_limit(0);
+    while (fill_next < fill_through(0)) @(posedge clk);
+    cfg_wait(SNAPSHOT_WAIT);
+    expect_status(32'h2, "window 0 loaded before the first enable");
+    if (instr_next != 0) fail("instruction taken before the first enable");
     set_enable(1'b1);
-    wait_results(8);
-    wait_result_edge();
-    set_enable(1'b0);
-    stopped_at = result_next;
-    check_stopped(stopped_at, "enable cleared");
+    wait_results(instr_through(0));
+
+    // Instructions reach an empty queue from three clk cycles before the clear is performed,
+    // so some are taken while the enable crosses. Each of them must finish.
+    set_limit(255);
+    instr_stop = instr_next;
+    clk_wait(300);
+    held = instr_next;
+    fork
+      set_enable(1'b0);
+      begin
+        @(posedge cfg_clk);
+        #(CFG_PERIOD_NS - 3.0 * period_ns);
+        instr_stop = INSTR_DEPTH;
+      end
+    join
+    report_closing(held);
+    check_drained("enable cleared");
+    held = instr_next;
     set_enable(1'b1);
     clk_wait(400);
-    if (result_next == stopped_at) fail("no result after the enable was set again");
+    if (instr_next == held) fail("no instruction taken after the enable was set again");
 
-    // short pause inside the next window
-    wait_results(30);
+    // cleared for two cfg_clk cycles only, then for a longer pause inside the last window
+    wait_results(instr_through(1) + 2);
+    set_enable(1'b0);
+    set_enable(1'b1);
+    wait_results(instr_through(1) + 6);
     set_enable(1'b0);
     cfg_wait(40);
     set_enable(1'b1);
@@ -699,8 +846,10 @@ module osoyoos_me_tb;
     beats_by_cfg[cfg_cycle % 64] = beats_total - clear_late.beats;
   end
 
-  // Core reset with transfers offered on every port around both edges; the next stream is
-  // put on the ports during the reset so that edge 4 after release can take it
+  // Core reset with transfers offered on every port up to the reset and from the first edge
+  // after release. The sources drop their transfers when the pin falls and offer the next
+  // stream from the first edge after it rises, so edge 4 after release takes a beat and an
+  // instruction.
   task automatic core_reset_mid_traffic(string next_case, bit read_registers);
     logic [31:0] value;
     longint oldest, oldest_beats;
@@ -827,10 +976,6 @@ module osoyoos_me_tb;
         set_cfg_rst_n(1'b1);
         cfg_wait(4);
         short_core_reset(delay);
-
-        // fill again from the first beat, while the ports are closed
-        fill_next = 0;
-        fill_reoffer = 1'b1;
         previous = beats_total - clear_late.beats;
         forget_tallies();
         check_short_reset($sformatf("phase %0d, %0d clk cycles in", quarter, delay), previous);
@@ -840,11 +985,12 @@ module osoyoos_me_tb;
 
   task automatic run_reset_cfg();
     logic [31:0] value;
-    int stopped_at;
+    int stopped_at, target;
 
     short_reset_sweep();
 
     // a core reset alone sets core_reset_seen, the register-port reset clears it
+    set_enable(1'b1);
     core_reset_mid_traffic("reset_cfg", 1'b0);
     no_pressure();
     cfg_wait(SNAPSHOT_WAIT);
@@ -877,9 +1023,25 @@ module osoyoos_me_tb;
     join
     csr_read(ADDR_STATUS, value);
     if (value[4]) fail("STATUS.core_reset_seen survived the register-port reset");
-    check_stopped(stopped_at, "register-port reset");
+    check_drained("register-port reset");
     set_enable(1'b1);
     wait_results(stopped_at + 24);
+
+    // An instruction taken while the second half of its reference block is held back at the
+    // source, then a register-port reset alone. The fill port stays open through the reset,
+    // so the block is taken and the search finishes.
+    target = result_next + 5;
+    fill_stop = ref_beat(target) + 1;
+    while (instr_next <= target || fill_next < fill_stop) @(posedge clk);
+    clk_wait(100);
+    if (result_next > target) fail("search finished before its reference block was loaded");
+    set_cfg_rst_n(1'b0);
+    cfg_wait(6);
+    fill_stop = FILL_DEPTH;
+    cfg_wait(4);
+    set_cfg_rst_n(1'b1);
+    check_drained("register-port reset with a reference block outstanding");
+    set_enable(1'b1);
 
     // a read raised after edge 1 is still performed, at edge 2
     set_cfg_rst_n(1'b0);
@@ -1028,6 +1190,7 @@ module osoyoos_me_tb;
       "workload": run_workload();
       "random": run_shuffled("random");
       "edges": run_plain("edges");
+      "window_edge": run_shuffled("window_edge");
       "ties": run_plain("ties");
       "order": run_shuffled("order");
       "together": run_together();

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the bench cases in tests/cases from the reference model.
+"""Writes the bench cases in tests/cases, with results from the search of the Osoyoos-ME plan
+(section Search) and port words from the reference model.
 
 Every file there is generated: edit this script and rerun it from the project's root with
     python3 tests/gen_cases.py
@@ -8,12 +9,12 @@ Every file there is generated: edit this script and rerun it from the project's 
 import os
 import random
 import sys
+from collections import namedtuple
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.me_model import (encode_instruction, encode_result, ref_beats,  # noqa: E402
-                            search_block, window_beats)
+from model.me_model import encode_instruction, encode_result, ref_beats, window_beats  # noqa: E402
 
 OUT = os.path.join(ROOT, "tests", "cases")
 
@@ -23,29 +24,41 @@ RANK = [[21, 13, 9, 14, 22],
         [17, 7, 4, 8, 18],
         [23, 19, 12, 20, 24]]
 
-# Quarter-pel origins whose taps all lie inside the window
-QMAX = 4 * 55 + 3
+# Largest valid candidate position on each axis, in quarter pixels
+QMAX = 4 * 56
+
+# Spacing in quarter pixels and reach in candidate steps
+STEPS = ((16, 2), (4, 2), (2, 1), (1, 1))
+
+Step = namedtuple("Step", "qx qy sad rank ties lures")
 
 
 def clamp(value, low, high):
     return max(low, min(high, value))
 
 
+def valid(q):
+    return 0 <= q <= QMAX
+
+
 def block_origin(block):
     return 16 + 8 * (block % 4), 16 + 8 * (block // 4)
 
 
-# Search trace, used only to pick tied cases
+# Search
 
+# Rows and columns wrap at 64 as they do in the hardware. Only excluded candidates reach
+# past the edge, and their SADs serve only to find cases where one of them would have won.
 def sample(window, qx, qy):
     x, fx, y, fy = qx >> 2, qx & 3, qy >> 2, qy & 3
-    total = (4 - fx) * (4 - fy) * window[y][x] + 8
+    x0, x1, y0, y1 = x % 64, (x + 1) % 64, y % 64, (y + 1) % 64
+    total = (4 - fx) * (4 - fy) * window[y0][x0] + 8
     if fx:
-        total += fx * (4 - fy) * window[y][x + 1]
+        total += fx * (4 - fy) * window[y0][x1]
     if fy:
-        total += (4 - fx) * fy * window[y + 1][x]
+        total += (4 - fx) * fy * window[y1][x0]
     if fx and fy:
-        total += fx * fy * window[y + 1][x + 1]
+        total += fx * fy * window[y1][x1]
     return total >> 4
 
 
@@ -55,26 +68,34 @@ def block_sad(window, ref, qx, qy):
 
 
 def search_trace(window, ref, block, pred_x, pred_y):
-    """Per step: (winner rank, candidates sharing the lowest SAD)."""
+    """Every step's winner, with the number of valid candidates on its SAD and the number of
+    excluded candidates that would have beaten it."""
     bx, by = block_origin(block)
     cx, cy = 4 * clamp(bx + pred_x, 8, 48), 4 * clamp(by + pred_y, 8, 48)
     steps = []
-    for number, (spacing, reach) in enumerate(((16, 2), (4, 2), (2, 1), (1, 1))):
-        scored = []
+    for spacing, reach in STEPS:
+        scored, excluded = [], []
         for ky in range(-reach, reach + 1):
             for kx in range(-reach, reach + 1):
                 qx, qy = cx + spacing * kx, cy + spacing * ky
-                scored.append((block_sad(window, ref, qx, qy), RANK[ky + 2][kx + 2], qx, qy))
+                key = (block_sad(window, ref, qx, qy), RANK[ky + 2][kx + 2], qx, qy)
+                (scored if valid(qx) and valid(qy) else excluded).append(key)
         best = min(scored)
-        steps.append((best[1], sum(1 for s in scored if s[0] == best[0])))
-        wx, wy = best[2], best[3]
-        if number == 0:
-            cx, cy = 4 * clamp(wx // 4, 2, 54), 4 * clamp(wy // 4, 2, 54)
-        elif number == 1:
-            cx, cy = 4 * clamp(wx // 4, 1, 55), 4 * clamp(wy // 4, 1, 55)
-        else:
-            cx, cy = wx, wy
+        ties = sum(1 for key in scored if key[0] == best[0])
+        lures = sum(1 for key in excluded if key[:2] < best[:2])
+        steps.append(Step(best[2], best[3], best[0], best[1], ties, lures))
+        cx, cy = best[2], best[3]
     return steps
+
+
+def search_block(window, ref, block, pred_x, pred_y):
+    last = search_trace(window, ref, block, pred_x, pred_y)[-1]
+    bx, by = block_origin(block)
+    return last.qx - 4 * bx, last.qy - 4 * by, last.sad
+
+
+def on_edge(qx, qy):
+    return qx in (0, QMAX) or qy in (0, QMAX)
 
 
 # Pictures
@@ -238,7 +259,7 @@ def case_random():
 
 def case_edges():
     rng = random.Random(303)
-    case = Case("edges", "predictors beyond every clamp, one and sixteen instructions", 41)
+    case = Case("edges", "predictors beyond the step 1 clamp, one and sixteen instructions", 41)
     corners = [(-32, -32), (31, -32), (-32, 31), (31, 31)]
     group_corners = [0, 3, 12, 15]
     targets = [(0, 0), (QMAX, 0), (0, QMAX), (QMAX, QMAX), (1, 2), (QMAX - 1, QMAX - 2),
@@ -258,7 +279,7 @@ def case_edges():
     pixels = texture(rng)
     case.add(pixels, [(0, -32, -32, patch(rng, pixels, 0, 0))])
 
-    # predictors just beyond and just inside each clamp, both axes
+    # predictors just beyond and just inside the step 1 clamp, both axes
     pixels = texture(rng, scale=4, noise=4)
     instructions = []
     for block, pred_x, pred_y in [(0, -9, 0), (0, -8, 0), (3, 9, 0), (3, 8, 0), (0, 0, -9), (12, 0, 9),
@@ -273,7 +294,7 @@ def case_edges():
     pixels = texture(rng)
     case.add(pixels, [(15, 31, 31, patch(rng, pixels, QMAX, QMAX))])
 
-    # winners driven into each corner so that the step 2 and step 3 clamps act
+    # winners driven into each corner, so that later steps are centered on the edge
     pixels = texture(rng, scale=8, noise=3)
     instructions = []
     for index in range(16):
@@ -299,6 +320,89 @@ def case_edges():
         instructions.append((block, pred_x, pred_y, ref))
     instructions[0] = (0, 31, 8, patch(rng, pixels, QMAX, 96))
     case.add(pixels, instructions)
+    case.write()
+
+
+# Mirrors of a window and its instructions, which move a match to the opposite edge
+
+def mirror_x(pixels, instructions):
+    return ([row[::-1] for row in pixels],
+            [(block ^ 3, -pred_x, pred_y, [row[::-1] for row in ref])
+             for block, pred_x, pred_y, ref in instructions])
+
+
+def mirror_y(pixels, instructions):
+    return pixels[::-1], [(block ^ 12, pred_x, -pred_y, ref[::-1]) for block, pred_x, pred_y, ref in instructions]
+
+
+def transpose(pixels, instructions):
+    def flip(rows):
+        return [list(column) for column in zip(*rows)]
+    return flip(pixels), [(4 * (block % 4) + block // 4, pred_y, pred_x, flip(ref))
+                          for block, pred_x, pred_y, ref in instructions]
+
+
+def edge_instruction(rng, pixels):
+    """A block and predictor at the step 1 clamp, with a reference near the window's edge.
+
+    A target beyond the edge takes the reference from wrapped pixels, so that an excluded
+    candidate would match it better than any valid one."""
+    near = [0, 0, 1, 2, 3, 4, 6, -1, -2, -3, -4, -5, -6]
+    while True:
+        sides = [rng.choice(["low", "high", "free"]) for _ in range(2)]
+        if sides == ["free", "free"]:
+            continue
+        cells, predictors, targets = [], [], []
+        for side in sides:
+            if side == "free":
+                cell = rng.randrange(4)
+                predictor = rng.randint(-6, 6)
+                centre = 4 * clamp(16 + 8 * cell + predictor, 8, 48)
+                target = centre + rng.randint(-24, 24)
+            elif side == "low":
+                cell = rng.choice([0, 1])
+                predictor = rng.randint(-31, 14 - 16 - 8 * cell)
+                target = rng.choice(near)
+            else:
+                cell = rng.choice([2, 3])
+                predictor = rng.randint(42 - 16 - 8 * cell, 31)
+                target = QMAX - rng.choice(near)
+            cells.append(cell)
+            predictors.append(predictor)
+            targets.append(target)
+        block = cells[0] + 4 * cells[1]
+        ref = patch(rng, pixels, targets[0], targets[1], rng.choice([0, 0, 1, 3]))
+        steps = search_trace(pixels, ref, block, predictors[0], predictors[1])
+        if any(on_edge(step.qx, step.qy) for step in steps[1:]):
+            return (block, predictors[0], predictors[1], ref), steps
+
+
+def case_window_edge():
+    rng = random.Random(313)
+    case = Case("window_edge", "matches on the window's edge, unclamped later steps", 47)
+
+    # Every window row holds 4x at column x, so reference rows of 0, 4, ..., 28 match exactly
+    # at x = 0, and rows of 1, 5, ..., 29 or 2, 6, ..., 30 a quarter or a half pixel inside it.
+    ramp = [[4 * x for x in range(64)] for _ in range(64)]
+    rows = [[[4 * i + phase for i in range(8)] for _ in range(8)] for phase in (0, 1, 2)]
+    left = (ramp, [(0, -8, 0, rows[0]), (4, -20, 3, rows[0]), (9, -31, -7, rows[1]),
+                   (13, -16, 31, rows[2]), (8, -24, 0, rows[0]), (3, -31, 0, rows[0])])
+    for pixels, instructions in (left, mirror_x(*left), transpose(*left), mirror_y(*transpose(*left))):
+        case.add(pixels, instructions)
+
+    # textured windows with the search pushed to the edges
+    edge_steps = lures = 0
+    for _ in range(4):
+        pixels = texture(rng, scale=rng.choice([4, 8]), noise=rng.randint(0, 6))
+        instructions = []
+        for _ in range(16):
+            instruction, steps = edge_instruction(rng, pixels)
+            instructions.append(instruction)
+            edge_steps += sum(on_edge(step.qx, step.qy) for step in steps[1:])
+            lures += sum(step.lures > 0 for step in steps[1:])
+        case.add(pixels, instructions)
+    print("%-16s %d winners of steps 2 to 4 on an edge, %d steps where an excluded candidate scored lower"
+          % (case.name, edge_steps, lures))
     case.write()
 
 
@@ -368,8 +472,8 @@ def tied_candidates(rng, want):
         if rng.random() < 0.3:
             ref[rng.randrange(8)][rng.randrange(8)] ^= 0x40
         steps = search_trace(pixels, ref, block, pred_x, pred_y)
-        tied = [rank for rank, ties in steps if ties > 1]
-        if len(tied) >= 2 and any(rank != 0 for rank, ties in steps if ties > 1):
+        tied = [step.rank for step in steps if step.ties > 1]
+        if len(tied) >= 2 and any(rank != 0 for rank in tied):
             found.append((pixels, (block, pred_x, pred_y, ref)))
     return found
 
@@ -394,7 +498,7 @@ def case_ties():
     rng = random.Random(606)
     case = Case("ties", "flat blocks and tied candidates at several steps", 73)
 
-    # flat: every SAD equal at every step, including clamped centres
+    # flat: every SAD equal at every step, including centres at the step 1 clamp
     instructions = []
     for block, pred_x, pred_y in [(0, 0, 0), (5, -32, 31), (15, 31, 31), (10, 3, -4), (0, -32, -32),
                                   (3, 31, -32), (12, -5, 31), (7, 1, 1)]:
@@ -438,7 +542,10 @@ def case_reset_cfg():
 def case_enable():
     rng = random.Random(909)
     case = Case("enable", "traffic with the enable cleared and set", 103)
-    for _ in range(3):
+
+    # the first window's reference blocks all fit the buffer, so it loads before the enable
+    case.add(*streamed(rng, [3]))
+    for _ in range(2):
         case.add(*full_window(rng))
     case.write()
 
@@ -461,8 +568,8 @@ def case_registers():
 
 def main():
     os.makedirs(OUT, exist_ok=True)
-    for build in (case_workload, case_random, case_edges, case_order, case_together, case_ties,
-                  case_reset_core, case_reset_cfg, case_enable, case_drain, case_registers):
+    for build in (case_workload, case_random, case_edges, case_window_edge, case_order, case_together,
+                  case_ties, case_reset_core, case_reset_cfg, case_enable, case_drain, case_registers):
         build()
 
 
