@@ -1,6 +1,6 @@
 # Osoyoos-ME back end, placed database to GDS, views and sign-off
 
-.PHONY: cts route finish gds views signoff
+.PHONY: cts route eco finish gds views signoff
 
 BACKEND_THREADS := 6
 KLAYOUT ?= klayout
@@ -22,7 +22,7 @@ define backend_step
 	@echo "$(1): running"
 	@start=$$(date +%s); \
 	$(2) > $(BUILD_DIR)/$(1).log 2>&1; status=$$?; \
-	grep -h '^\(cts\|route\|finish\|stream\|views\):' $(BUILD_DIR)/$(1).log; \
+	grep -h '^\(cts\|route\|eco\|finish\|stream\|views\):' $(BUILD_DIR)/$(1).log; \
 	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD_DIR)/$(1).log; exit $$status; fi
 endef
@@ -45,10 +45,20 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.hash
 
 route: $(BUILD_DIR)/6_route.odb
 
+# Timing ECO on the routed database, in an extraction session and a repair session
+$(BUILD_DIR)/6_eco.hash: flow/eco.tcl flow/timing_figures.tcl $(BACKEND_TIMING) $(BUILD_DIR)/6_route.odb FORCE
+	$(call input_hash,$(BACKEND_SETTINGS))
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.hash
+	$(call backend_step,6_eco_extract,ECO_SESSION=extract $(BACKEND_TCL) flow/eco.tcl)
+	$(call backend_step,6_eco,ECO_SESSION=repair $(BACKEND_TCL) flow/eco.tcl)
+
+eco: $(BUILD_DIR)/6_eco.odb
+
 # Final database, DEF, netlist and GDS
 FINAL_FILES = $(addprefix $(BUILD_DIR)/6_final,.odb .def .v .gds)
 
-$(BUILD_DIR)/6_final.hash: flow/finish.tcl flow/stream.py $(SC_GDS) $(BUILD_DIR)/6_route.odb FORCE
+$(BUILD_DIR)/6_final.hash: flow/finish.tcl flow/stream.py $(SC_GDS) $(BUILD_DIR)/6_eco.odb FORCE
 	$(call input_hash,$(BACKEND_SETTINGS) KLAYOUT_VERSION='$(shell $(KLAYOUT) -v 2>/dev/null)')
 
 $(FINAL_FILES) &: $(BUILD_DIR)/6_final.hash

@@ -1,6 +1,6 @@
 # Osoyoos-ME final database, DEF and netlist
 set build $::env(BUILD_DIR)
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 
 # Supplies of every added cell
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
