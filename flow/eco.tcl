@@ -79,11 +79,14 @@ proc electrical_violations {stage} {
 set electrical [electrical_violations "before"]
 
 # Margins
-# Each side is repaired to 5 ps, which is more than rerouting a few nets moves a path.
+# Setup below 5 ps and any hold miss are repaired to 5 ps, which is more than rerouting
+# a few nets moves a path. Hold that is met is left alone, because every hold buffer is
+# one more cell for the router to fit in among locked ones.
 set setup_margin 5.0
 set hold_margin 5.0
-if {$setup >= $setup_margin && $hold >= $hold_margin && !$electrical} {
+if {$setup >= $setup_margin && $hold >= 0.0 && !$electrical} {
     file copy -force $build/6_route.odb $build/6_eco.odb
+    file mtime $build/6_eco.odb [clock seconds]
     puts "eco: both margins met and no electrical violation, 6_eco.odb is 6_route.odb unchanged"
     exit
 }
@@ -132,10 +135,10 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_parasitics $build/6_eco_route.spef
 
-# Slew and capacitance first, with a small margin, because the limits bind only a few
-# long nets after detailed routing and a wide margin would touch hundreds.
+# Slew and capacitance first, with a margin of 1%, because the limits bind only a few
+# long nets after detailed routing. A margin of 3% touched 27 nets where one was over.
 if {$electrical} {
-    repair_design -slew_margin 3 -cap_margin 3 -verbose
+    repair_design -slew_margin 1 -cap_margin 1 -verbose
     set electrical [electrical_violations "electrical repaired"]
     lassign [report_signoff_figures "electrical repaired"] setup hold
 }
@@ -152,7 +155,7 @@ if {$setup < $setup_margin} {
 }
 
 # Hold
-if {$hold < $hold_margin} {
+if {$hold < 0.0} {
     repair_timing -hold -hold_margin $hold_margin -verbose
     lassign [report_signoff_figures "hold repaired"] setup hold
 }
@@ -168,6 +171,17 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# New cells keep a site clear on each side. Without it a buffer that abuts a locked flop
+# can hide the flop's pin from the router (DRT-1231), as it did to a scan enable pin.
+set padded 0
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+    }
+}
+puts "eco: $padded new cells padded by one site"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -224,6 +238,17 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# A repair that does not route clean is dropped, and the routed database goes on
+# unchanged, so that its misses reach sign-off and the pending list rather than stop
+# the build.
+proc fall_back {reason} {
+    set build $::env(BUILD_DIR)
+    puts "eco: FALLBACK, $reason, 6_eco.odb is 6_route.odb unchanged"
+    file copy -force $build/6_route.odb $build/6_eco.odb
+    file mtime $build/6_eco.odb [clock seconds]
+    exit
+}
+
 # Detailed route
 # The router can stop in pin access with DRT-1231 on a pin whose net was not changed,
 # because the wires left in place hide its access points. The wires of those nets are
@@ -259,8 +284,26 @@ for {set round 1} {1} {incr round} {
         }
     }
     set blocked [lsort -unique $blocked]
-    if {$round == 3 || ![llength $blocked]} {
-        error "eco: detailed route failed in round $round: $message"
+    if {$round == 2 || ![llength $blocked]} {
+        fall_back "detailed route stopped in round $round: $message"
+    }
+
+    # Rerouting a net as wide as the scan enable leaves the router hundreds of
+    # violations, so then every signal wire goes and the whole design is routed again
+    # from its guides.
+    set wide 0
+    foreach net $blocked {
+        if {[llength [$net getITerms]] > 64} {
+            set wide 1
+        }
+    }
+    if {$wide} {
+        set blocked {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                lappend blocked $net
+            }
+        }
     }
     foreach net $blocked {
         if {[$net getWire] ne "NULL"} {
@@ -283,7 +326,7 @@ if {[file exists $drc_report]} {
 }
 puts "eco: $violations violations after detailed route"
 if {$violations} {
-    error "eco: detailed route left $violations violations"
+    fall_back "detailed route left $violations violations"
 }
 
 write_db $build/6_eco.odb

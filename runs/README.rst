@@ -76,9 +76,29 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0
      - 52,178
      - 7,577 of cells, core 22,958
+   * - ECO stage on the second routed design (``eco.rst``)
+     - 363777f
+     - ECO, sign-off timing only
+     - +5.6
+     - 0
+     - +6.0 at FF
+     - 0
+     - 0
+     - 52,178
+     - unchanged, 2 Vt swaps
+   * - third routed design, after the second review's RTL change, ECO attempts and whole sign-off run (``signoff_run3.rst``)
+     - 4905439, ECO stage as landed after it
+     - GDS, sign-off in func and shift, views
+     - +10.0
+     - 0
+     - +1.2 at FF
+     - 0
+     - 0 (22 slew pins over)
+     - 52,841
+     - 7,685 of cells, core 23,083
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 
-The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault known to need an RTL change. The comparison of the routed netlist with the RTL is still open. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault known to need an RTL change. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The only one so far is commit 4905439, for cases 8 and 10 of the second design review.
 
-``layout.png`` is the repaired placement of the last row, drawn by ``make layout-png`` (``flow/layout_png.tcl``) and reduced by ``make runs/layout.png``.
+``layout.png`` is the repaired placement of the third design, drawn by ``make layout-png`` (``flow/layout_png.tcl``) and reduced by ``make runs/layout.png``.

@@ -99,3 +99,8 @@ Not checked
 - The hand-off views of the result were not written.
 - Buffering, hold repair and the second detailed route after DRT-1231 were not needed on this design. They were exercised only with a stand-in for the router, against which the checks for unrouted nets, for router violations and the retry on two named pins each stopped the stage as intended. The memory check stopped one start at 22.7 GB available while another detailed route was running, and the run began after that route had ended.
 - The run used the stage before its slew and capacitance step was added. With the step, the stage reports 0 slew and 0 capacitance violations on this design and makes the same two swaps and the same nine nets to route (checked up to detailed route), but the full run was not repeated.
+
+Third routed design
+-------------------
+
+On the third routed design the stage found no timing to mend (setup +10.0 ps, hold +1.2 ps) but 22 slew violations on one net, and its repair never routed clean. ``signoff_run3.rst`` records the three attempts. The stage now falls back to the unchanged routed database when the router stops a second time or leaves violations, and marks the copy with the current time, since a copy keeps the source's date and make would otherwise run the stage again.
