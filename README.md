@@ -10,7 +10,7 @@ The picture is the repaired placement of the third design: window SRAMs in the c
 
 ## Targets
 
-Unless the row says otherwise, figures are from the third whole sign-off run (`runs/signoff_run3.rst`), on the design routed from commit 4905439 with the ECO stage of this landing, which fell back to the routed database. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates, and so are the power and IR figures, which take the SRAMs at 3 mW each.
+Unless the row says otherwise, figures are from the third whole sign-off run (`runs/signoff_run3.rst`), on the design routed from commit 4905439, run with the scripts of commit 57cbf44, whose ECO stage fell back to the routed database. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates, and so are the power and IR figures, which take the SRAMs at 3 mW each.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
