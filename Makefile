@@ -82,6 +82,7 @@ ci:
 	$(call timed,early)
 	$(call timed,checks-selftest)
 	$(call timed,check-floorplan)
+	$(call timed,check-floorplan-selftest)
 
 clean:
 	rm -rf $(BUILD_DIR) build/ci

@@ -15,7 +15,7 @@ BACKEND_TCL = THREADS=$(BACKEND_THREADS) LIBS_FAST='$(LIBS_FAST_UNIQUE)' PLACED_
 	$(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 BACKEND_SETTINGS = TOP=$(TOP) SRAM=$(SRAM) DONT_USE='$(DONT_USE)' \
 	OPENROAD_VERSION='$(shell $(OPENROAD) -version 2>/dev/null)'
-BACKEND_TIMING = $(LIBS_SLOW) $(LIBS_FAST_UNIQUE) $(SRAM_LIB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
+BACKEND_TIMING = flow/corners.tcl $(LIBS_SLOW) $(LIBS_FAST_UNIQUE) $(SRAM_LIB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
 
 # Logged step, as for the physical stages
 define backend_step

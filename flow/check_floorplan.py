@@ -48,9 +48,12 @@ def um(value):
 
 
 # Outline and start utilization
-width, height = um(core.dx()), um(core.dy())
-check("outline 1.4:1, long edge north", abs(width / height - 1.4) < 0.02,
-      f"{width:.2f} x {height:.2f} um")
+# The outline is frozen at RTL freeze, so it is held exactly, not derived.
+width, height = um(die.dx()), um(die.dy())
+check("outline 181.764 x 130.68 um, 1.39:1, long edge north",
+      die.dx() == round(181.764 * dbu) and die.dy() == round(130.68 * dbu)
+      and abs(width / height - 1.39) < 0.005,
+      f"{width:.3f} x {height:.3f} um, {width / height:.3f}:1")
 area = 0.0
 for inst in floorplan.getInsts():
     master = inst.getMaster()
@@ -60,9 +63,9 @@ utilization = 100 * area / (um(core.dx()) * um(core.dy()))
 check("start utilization 54%", abs(utilization - 54.0) < 1.0, f"{utilization:.1f}%")
 with open(os.path.join(FLOW, "floorplan.tcl")) as script:
     text = script.read()
-check("floorplan settings 0.54 and 1.4",
-      re.search(r"set utilization 0\.54\b", text) is not None
-      and re.search(r"set aspect 1\.4\b", text) is not None)
+check("floorplan settings 181.764 and 130.68",
+      re.search(r"set die_width 181\.764\b", text) is not None
+      and re.search(r"set die_height 130\.68\b", text) is not None)
 
 # SRAM corners, orientation and pin tracks
 m4 = tech.findLayer("M4")

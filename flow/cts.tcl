@@ -2,21 +2,7 @@
 set build $::env(BUILD_DIR)
 read_db $::env(PLACED_DB)
 
-# Corners
-define_corners slow fast
-foreach lib [concat $::env(LIBS_SLOW) $::env(SRAM_LIB)] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(LIBS_FAST) $::env(SRAM_LIB)] {
-    read_liberty -corner fast $lib
-}
-
-# Parasitics estimates
-source $::env(SET_RC_TCL)
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
+source flow/corners.tcl
 
 # Both corners share one SDC, whose SRAM derate follows TIMING_ROLE. Its early factor is
 # lowered to the fast corner's 0.85 here so that hold is never judged optimistically at FF.

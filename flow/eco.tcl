@@ -13,21 +13,8 @@ if {$::env(ECO_SESSION) eq "extract"} {
     exit
 }
 
-# Corners
-define_corners slow fast
-foreach lib [concat $::env(LIBS_SLOW) $::env(SRAM_LIB)] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(LIBS_FAST) $::env(SRAM_LIB)] {
-    read_liberty -corner fast $lib
-}
-
-# Estimates for the nets that the repair changes
-source $::env(SET_RC_TCL)
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Corners, with estimates for the nets that the repair changes
+source flow/corners.tcl
 
 proc read_parasitics {spef} {
     foreach corner {slow fast} {
@@ -135,10 +122,37 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_parasitics $build/6_eco_route.spef
 
-# Slew and capacitance first, with a margin of 1%, because the limits bind only a few
-# long nets after detailed routing. A margin of 3% touched 27 nets where one was over.
+# Slew and capacitance, on the nets over a limit only
+# repair_design times every net on its global route, which read 26 SRAM write-data nets
+# as over the limit although they pass extracted, and buffered them too. Every other net
+# is set dont_touch while it runs. The margin is wide because the global route reads
+# low: the interpolator select that reaches 353 ps extracted reads 330 ps there.
+proc nets_over_limits {} {
+    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+    set nets {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {![llength $net]} {
+                error "eco: no net found for the violation line: $line"
+            }
+            lappend nets [get_full_name $net]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 if {$electrical} {
-    repair_design -slew_margin 1 -cap_margin 1 -verbose
+    set over [nets_over_limits]
+    if {![llength $over]} {
+        error "eco: $electrical electrical violations, but none in the report"
+    }
+    puts "eco: nets over a limit: [join $over {, }]"
+    set others [get_nets *]
+    set_dont_touch $others
+    unset_dont_touch [get_nets $over]
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    unset_dont_touch $others
     set electrical [electrical_violations "electrical repaired"]
     lassign [report_signoff_figures "electrical repaired"] setup hold
 }
@@ -237,6 +251,110 @@ foreach vt {L R SL} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Kept wires that end on pin metal at a gcell line
+# The router cuts wires at the edges of its workers, and a cut can be left on the metal
+# that a flop carries inside a pin above M1 (SDFHx1 joins the two halves of SE with an
+# M2 strap). A later pass whose worker starts at that line meets the pin at the wire's
+# end but finds none of its access points, which lie on the other side, and stops with
+# DRT-1231. It did so at magnitude[6]_reg/SE of lane 12 in every earlier run, on a cut
+# at x = 88.920 um, so those nets are routed again from their guides.
+set grid [$block getGCellGrid]
+set grid_lines {}
+foreach x [$grid getGridX] {
+    dict set grid_lines x$x 1
+}
+foreach y [$grid getGridY] {
+    dict set grid_lines y$y 1
+}
+
+set pin_metal {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} {
+            continue
+        }
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"
+                            && [$layer getRoutingLevel] > 1} {
+                        dict lappend pin_metal [$master getName]/[$mterm getName] \
+                            [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+        }
+    }
+}
+
+proc placed_shapes {iterm shapes} {
+    set inst [$iterm getInst]
+    lassign [$inst getOrigin] origin_x origin_y
+    switch [$inst getOrient] {
+        R0 { lassign {1 1} sign_x sign_y }
+        MX { lassign {1 -1} sign_x sign_y }
+        MY { lassign {-1 1} sign_x sign_y }
+        R180 { lassign {-1 -1} sign_x sign_y }
+        default { error "eco: [$inst getName] has orientation [$inst getOrient]" }
+    }
+    set placed {}
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        set xa [expr {$origin_x + $sign_x * $x0}]
+        set xb [expr {$origin_x + $sign_x * $x1}]
+        set ya [expr {$origin_y + $sign_y * $y0}]
+        set yb [expr {$origin_y + $sign_y * $y1}]
+        lappend placed [list $layer [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] \
+            [expr {max($xa, $xb)}] [expr {max($ya, $yb)}] $iterm]
+    }
+    return $placed
+}
+
+set point_ops {}
+foreach op {PATH JUNCTION SHORT VWIRE POINT POINT_EXT} {
+    lappend point_ops [set odb::dbWireDecoder_$op]
+}
+set stranded {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set shapes {}
+    foreach iterm [$net getITerms] {
+        set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $pin_metal $key]} {
+            lappend shapes {*}[placed_shapes $iterm [dict get $pin_metal $key]]
+        }
+    }
+    if {![llength $shapes]} {
+        continue
+    }
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op ni $point_ops} {
+            continue
+        }
+        lassign [$decoder getPoint] x y
+        if {![dict exists $grid_lines x$x] && ![dict exists $grid_lines y$y]} {
+            continue
+        }
+        set layer [[$decoder getLayer] getName]
+        foreach shape $shapes {
+            lassign $shape shape_layer x0 y0 x1 y1 iterm
+            if {$shape_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                dict set stranded $net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+dict for {net pin} $stranded {
+    puts "  [$net getName] ends on the metal of $pin at a gcell line"
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [dict size $stranded] kept nets end on pin metal at a gcell line, routed again"
 
 # A repair that does not route clean is dropped, and the routed database goes on
 # unchanged, so that its misses reach sign-off and the pending list rather than stop

@@ -24,24 +24,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core size
-set utilization 0.54
-set aspect 1.4
-set row_height 0.270
-set x_step 0.108
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$x_step * round(sqrt($core_area * $aspect) / $x_step)}]
-
-# The row count is kept at 4 modulo 8. With the core starting at 1.08 um, the top edge
-# then lies on the 48 nm M4 grid for the unflipped macros and the bottom edge 24 nm off
-# it for the flipped ones, so every SRAM pin sits on an M4 track while flush with the core.
-set rows [expr {round($core_area / $core_width / $row_height)}]
-set rows [expr {$rows - ($rows % 8) + 4}]
-set core_height [expr {$rows * $row_height}]
-
+# Outline
+# The outline is frozen at 181.764 x 130.68 um (1.39:1, long edge north), the size that
+# the synthesized cells gave at 54% utilization when the RTL was frozen. Cells added by
+# closure raise utilization inside it. The 476 rows are 4 modulo 8, so with the core at
+# 1.08 um the top edge lies on the 48 nm M4 grid for the unflipped macros and the bottom
+# edge 24 nm off it for the flipped ones, and every SRAM pin sits on an M4 track.
+set die_width 181.764
+set die_height 130.68
 set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set row_height 0.270
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set rows [expr {round($core_height / $row_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %d rows, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height $rows \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

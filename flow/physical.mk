@@ -1,6 +1,6 @@
 # Osoyoos-ME physical stages, synthesized netlist to placed and timed database
 
-.PHONY: floorplan pdn place repair report-placed check-floorplan layout-png
+.PHONY: floorplan pdn place repair report-placed check-floorplan check-floorplan-selftest layout-png
 
 PHYSICAL_THREADS ?= 8
 PHYSICAL_ENV = THREADS=$(PHYSICAL_THREADS)
@@ -76,6 +76,20 @@ report-placed: $(BUILD_DIR)/5_report.txt
 # Checks and picture
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD_PY) flow/check_floorplan.py $(BUILD_DIR)/4_place.odb
+
+# Self-test on a placed database whose outline is one row too tall
+OUTLINE_CASE := build/checks/cases/outline
+check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
+	@mkdir -p $(OUTLINE_CASE)
+	$(OPENROAD_PY) tests/cases/checks/wrong_outline.py $(BUILD_DIR) $(OUTLINE_CASE)
+	@if $(OPENROAD_PY) flow/check_floorplan.py $(OUTLINE_CASE)/4_place.odb > $(OUTLINE_CASE)/check.log 2>&1; then \
+		cat $(OUTLINE_CASE)/check.log; \
+		echo "check-floorplan-selftest: FAIL, the check passed on a bad input"; exit 1; \
+	fi
+	@grep '^check: FAIL outline' $(OUTLINE_CASE)/check.log || { \
+		tail -n 20 $(OUTLINE_CASE)/check.log; \
+		echo "check-floorplan-selftest: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-floorplan-selftest: PASS, failed on the bad input as it should"
 
 # Qt draws off screen, without a display.
 $(BUILD_DIR)/5_repair.png: flow/layout_png.tcl $(BUILD_DIR)/5_repair.odb

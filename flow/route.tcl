@@ -2,20 +2,7 @@
 set build $::env(BUILD_DIR)
 read_db $build/5_cts.odb
 
-# Corners
-define_corners slow fast
-foreach lib [concat $::env(LIBS_SLOW) $::env(SRAM_LIB)] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(LIBS_FAST) $::env(SRAM_LIB)] {
-    read_liberty -corner fast $lib
-}
-
-# Parasitics estimates
-source $::env(SET_RC_TCL)
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer M5
+source flow/corners.tcl
 
 # Constraints, with the tree built
 # The SRAM early derate is lowered to the fast corner's 0.85 so that one SDC serves
@@ -28,10 +15,9 @@ set_dont_use $::env(DONT_USE)
 set ::figure_prefix route
 source flow/timing_figures.tcl
 
-# Layers
-# Signals stay on M2 to M7, and M8 and M9 carry only the grid. M2 and M3 are derated
-# hardest because the rails, pin access and the dense SAD lanes crowd them.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Layer adjustments
+# M2 and M3 are derated hardest because the rails, pin access and the dense SAD lanes
+# crowd them.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20

@@ -88,3 +88,9 @@ max = 72
 [[goal]]
 figure = "bench_max_step_gap"
 max = 15
+
+# Outline at RTL freeze: 181.764 x 130.68 um (1.39:1, long edge north), from the
+# synthesized cell area at the specification's 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 23753
