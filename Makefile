@@ -43,7 +43,8 @@ $(BUILD_DIR)/1_synth.hash: flow/synth.tcl rtl/files.f $(RTL_FILES) $(SYNTH_LIBS)
 	$(call input_hash,$(SYNTH_SETTINGS))
 
 $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.stat &: $(BUILD_DIR)/1_synth.hash
-	$(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
+	/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/1_synth.time $(YOSYS) -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
+	@echo "1_synth: $$(tail -n 1 $(BUILD_DIR)/1_synth.time)"
 	@sed -n '1,/^$$/p' $(BUILD_DIR)/1_synth.stat
 
 $(BUILD_DIR)/1_synth_units.stat: $(BUILD_DIR)/1_synth.hash

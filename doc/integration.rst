@@ -1,36 +1,278 @@
 Integration notes
 =================
 
-Osoyoos-ME is placed in the texture unit with its north edge against the texture cache. These notes cover what the texture-unit integrator needs beyond the port list in :doc:`interface`.
+Osoyoos-ME is placed in the texture unit as one flat hard macro, with its north edge against the texture cache. Its ports, handshakes, registers and reset timing are given in :doc:`interface` and are not repeated here.
 
-Views
------
+The figures below are from the third routed design, either from its whole sign-off run (run record "Third routed design, ECO attempts and whole sign-off run") or from the hand-off views that ``make views`` wrote from the same database. Each table says which. They will be replaced by the figures of the final run. Note that this design is not signed off yet. Slew is over the 0.32 ns limit on 22 pins of one internal net (worst 353 ps at FF), and the views describe the block with that miss in it.
 
-``make views`` builds the hand-off views from a clean checkout: the GDS, the LEF abstract, Liberty timing views at SS and FF, the gate-level netlist, the SPEF at both corners, the SDC of each mode and the pin order. The SRAM timing inside the block rests on a typical-only view derated by the flop ratio (see :doc:`plan`, Budgets), so the SRAM paths in every view are estimates.
+Placement
+---------
 
-Placement and pins
-------------------
+The outline is fixed, and cells added during closure raise the utilization inside it rather than the outline. The block is placed in R0 only, because a mirrored block would reverse the north pin order and move its supply straps off the bump grid.
 
-The outline is a 1.4:1 rectangle with its long edge north. The fill, instruction and result pins sit on the north edge in the texture cache's port order, west to east, each bus LSB first, as ``flow/pin_order.txt`` lists them. Clocks, resets and the register port are on the west edge, with ``clk`` at mid height. Scan is on the south edge. Signals use M1 to M7 inside the block. M8 and M9 carry only power, so the integrator's routing over the block must stay off M8 and M9 except for the supply straps.
+.. list-table::
+   :header-rows: 1
 
-Clocks and timing
------------------
+   * - item
+     - value
+   * - die
+     - 181.764 x 130.68 um (23,752.9 um2), 1.39:1, long edge north
+   * - core
+     - 179.604 x 128.52 um, 1.08 um inside every die edge
+   * - orientation
+     - R0
+   * - signal layers
+     - M1 to M7, pins on M4 (west) and M5 (north and south)
+   * - supply layers
+     - M8 and M9 straps of the block, fed from M9 at the bumps
+   * - pin shapes
+     - 24 nm wide and 0.4 um deep, at the die edge
 
-``clk`` runs at 1.188 GHz, twice the 594 MHz display pixel clock, and ``cfg_clk`` at 250 MHz, asynchronous to it. In shift mode both run at 10 ns. North inputs may arrive up to 380 ps after the clock, and north outputs are valid 340 ps before the next edge, both counted from the mean clock arrival at the port registers. The register port has 1.6 ns each way. Every north port goes straight into or out of a register, so the block adds no combinational path between ports.
+The north edge abuts the texture cache, and every north pin faces a texture-cache pin of the same name in the same order. The east edge has no pins. The pin list among the views gives every pin's centre in block coordinates.
 
-Fill order
-----------
+.. list-table:: Pin sides (block coordinates, origin at the south-west corner of the die)
+   :header-rows: 1
 
-The fill bus is in order and the block cannot reorder it, so the cache must keep the two rules of :doc:`interface` (Fill): a window's reference blocks after its last beat, and every reference block of window N before the first beat of window N+2. Breaking the first rule with four reference blocks hangs the bus. Breaking the second hangs it as soon as window N+2 waits for the buffer of window N. The full-rate order is window N, its reference blocks in instruction order, then window N+1.
+   * - edge
+     - layer
+     - pins, in order
+     - span
+   * - north
+     - M5
+     - ``fill_valid``, ``fill_ready``, ``fill_ref``, ``fill_data[0]`` to ``[255]``, ``instr_valid``, ``instr_ready``, ``instr_data[0]`` to ``[47]``, ``result_valid``, ``result_ready``, ``result_data[0]`` to ``[47]``, west to east
+     - x = 2.076 to 179.676 um, 359 pins at 0.48 to 0.528 um pitch
+   * - west
+     - M4
+     - ``csr_rdata[31]`` to ``[0]``, ``csr_ack``, ``cfg_rst_n``, ``cfg_clk``, ``clk``, ``rst_n``, ``csr_req``, ``csr_we``, ``csr_addr[0]`` to ``[7]``, ``csr_wdata[0]`` to ``[31]``, south to north
+     - y = 53.676 to 79.500 um, ``clk`` at 65.340 um (mid height)
+   * - south
+     - M5
+     - ``scan_in[7]``, ``scan_out[7]``, then ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 6 with ``scan_en`` between chains 3 and 4, west to east
+     - x = 44.316 to 132.204 um
+
+The block is fed on M9 at the GPU's bump sites, one VDD and one VSS bump every 50 um each way. The texture unit must place the block so that its bump grid lands on the points below. Each bump column has two 2 um M9 straps of its own net, 4.5 um apart and centred under the pad, running the block's height, and every M9 strap of the block lies under a bump. The sign-off run feeds each rail at 184 points on these straps under 16 um pads.
+
+.. list-table:: Bumps in block coordinates
+   :header-rows: 1
+
+   * - net
+     - x (um)
+     - y (um)
+     - bumps
+   * - VDD
+     - 19.58 + 50 i, i = 0 to 3
+     - 2.84 + 50 j, j = 0 to 2
+     - 12
+   * - VSS
+     - 7.08 + 50 i, i = 0 to 3
+     - 27.84 + 50 j, j = 0 to 2
+     - 12
+
+The texture unit's routing over the block must stay off M8 and M9, apart from its own supply connections at the bumps.
+
+Clocks
+------
+
+Both clocks enter at the west edge and each drives a tree of its own inside the block. ``clk`` has a trunk from the pin to the die centre, and the SRAM clock pins hang on the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - shift mode
+     - port budgets (functional)
+   * - ``clk``
+     - 841.7 ps (1.188 GHz), 25 ps setup and 8 ps hold uncertainty
+     - 10 ns
+     - north inputs arrive at most 380 ps after the edge, north outputs are needed 340 ps before the next one
+   * - ``cfg_clk``
+     - 4 ns (250 MHz), asynchronous to ``clk``, 120 ps setup uncertainty
+     - 10 ns
+     - 1.6 ns each way on the register port
+
+The port budgets are counted from the mean arrival of the clock at the block's registers, not from the pin. The texture unit should therefore balance its tree with the ``clk`` pin taken as a sink whose insertion delay is that mean arrival, so that the block's port registers are clocked together with the texture cache's registers. At SS the pin must then see each edge about 325 ps ahead of those registers, and about 197 ps ahead at FF. Every north port goes straight into or out of a register, so the block adds no path from port to port. The Liberty models carry the trees as minimum and maximum clock-tree arcs on ``clk`` and ``cfg_clk``, written without a port driver.
+
+.. list-table:: Clock arrival at the registers (ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - source
+   * - ``clk`` mean arrival
+     - 325.0
+     - 243.4
+     - 196.6
+     - sign-off run, clocks
+   * - ``clk`` spread over all registers
+     - 35.0
+     - not written
+     - 30.1
+     - hand-off views
+   * - ``clk`` port registers, furthest from the mean
+     - 9.2
+     - 7.0
+     - 5.9
+     - sign-off run, clocks
+   * - ``cfg_clk`` mean arrival
+     - 85.7
+     - 62.1
+     - 48.5
+     - sign-off run, clocks
+   * - ``cfg_clk`` spread over all registers
+     - 6.3
+     - not written
+     - 4.9
+     - hand-off views
+   * - ``cfg_clk`` port registers, furthest from the mean
+     - 3.3
+     - 2.7
+     - 2.5
+     - sign-off run, clocks
+
+The mean arrivals of the hand-off view sessions equal the sign-off run's at SS and FF. Clock slew at the registers was 23.3 ps at TT in the sign-off run.
+
+In shift mode both clocks run at 10 ns and each chain stays on its own clock, so the two can be pulsed together or apart. The scan ports then have 3 ns each way, also from the mean arrival.
 
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and synchronized inside, and each can be used alone. A core reset empties the block and keeps the register port alive. The texture cache's fill and instruction sources must be reset with ``rst_n``, because a beat carries no position. A source that holds a beat or an instruction valid across the reset and offers it afterwards shifts every later window and pairs instructions with the wrong reference blocks, without any error being shown. After the reset, the first beat must be beat 0 of a new window and the first instruction that window's first one, and results still expected from before the reset will not come.
+``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and pass a synchronizer of their own clock inside, so either can be used alone while the other domain runs. Each must be held low across at least four rising edges of its own running clock, and the edge-by-edge behaviour is in :doc:`interface` (Resets). At power-up both must be asserted.
 
-A register-port reset clears the enable, which closes the instruction port only. Every instruction already taken finishes and its result is delivered, and the fill port stays open, so a reference block still on its way is taken. Software that waits for the block to drain can count results against instructions sent. Driver software sets ``CONTROL.enable`` after every register-port reset, and it may load windows and reference blocks before it does.
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - clears
+     - keeps working
+   * - ``rst_n``
+     - both window buffers, the reference buffer, the instruction and result queues, both search slots, the window count and the counters, so anything in flight is lost, and ``STATUS.core_reset_seen`` is set
+     - the register port, with ``CONTROL.enable`` kept and reads returning the last snapshot
+   * - ``cfg_rst_n``
+     - ``CONTROL.enable``, so ``instr_ready`` falls, and ``STATUS.core_reset_seen``, with counters and buffer states reading 0 until the first snapshot after the reset
+     - every instruction already taken, which runs to completion and delivers its result, and the fill and result ports
+
+A beat carries no position, so the texture cache's fill and instruction sources must be reset with ``rst_n``. After it, each source drops any transfer that it holds, the first beat must be beat 0 of a new window, and the first instruction must be that window's first one. A source that keeps a beat or an instruction valid across the reset shifts every later window and pairs instructions with the wrong reference blocks, and no error is shown. Results still expected from before the reset will not come. Driver software sets ``CONTROL.enable`` again after every register-port reset, and it may load windows and reference blocks before it does.
+
+The fill bus is in order, so the cache must also keep the two fill-order rules of :doc:`interface` (Fill), or the bus hangs.
 
 Power
 -----
 
-The block is fed on M9 at the GPU's bump sites, one VDD and one VSS bump every 50 um each way. In block coordinates the VDD bumps sit at x = 19.58 + 50i and y = 2.84 + 50j um, and the VSS bumps 12.5 um to the west and 25 um to the north of them, so the texture unit must place the block where its bump grid meets these points. Each bump column has two 2 um M9 straps of its net under the pad, and every M9 strap lies under a bump. ``signoff/osoyoos_me.power.toml`` lists the feed points, generated from the grid by ``make power-sources``. The static IR drop of 3% per rail applies to the block with its own grid, so the drop of the texture unit's grid down to the bumps must be budgeted apart from it, because the two add.
+The static IR drop that the specification limits to 3% per rail is the sum of the block's own drop and the drop of the texture unit's grid down to the bumps. The block's share, with every SRAM taken at 3 mW, is below, together with what remains for the texture unit. The sign-off run computed it at TT (0.7 V) with the power of the sustained workload.
+
+.. list-table:: Static IR drop (sign-off run, ir)
+   :header-rows: 1
+
+   * - rail
+     - block
+     - left for the texture unit's grid
+     - worst point in the block
+   * - VDD
+     - 0.83% (5.8 mV)
+     - 2.17% (15.2 mV)
+     - (36.0, 128.8) um, near the north edge
+   * - VSS
+     - 0.78% (5.4 mV)
+     - 2.22% (15.6 mV)
+     - (36.0, 1.6) um, at the south-west SRAM's clock buffer
+
+.. list-table:: Power on the sustained workload, TT, functional mode at 1.188 GHz (sign-off run, power)
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - leakage
+     - 0.58
+   * - dynamic, standard cells and SRAM Liberty views
+     - 44.17
+   * - SRAM allowance, 3 mW for each of the four
+     - 12.00
+   * - total
+     - 56.75
+
+The SRAMs account for 25.7 mW of the total, their Liberty views' 13.7 mW plus the allowance, and the clock network for 7.6 mW. The activity comes from a simulation without cell delays, so glitch power is left out. The Liberty models among the views carry no power or leakage, so the texture unit's power analysis must take its figures for the block from here.
+
+Scan
+----
+
+Full scan has eight chains of ASAP7 scan flops, stitched by location after placement. Chains 0 to 6 hold every ``clk`` register and chain 7 every ``cfg_clk`` register, so no chain crosses clocks and no lockup latch is needed. The scan flops have only an inverted output, so the polarity of a chain depends on its length and buffering.
+
+.. list-table:: Chains (flow's chain record of the third design, confirmed on its routed database by ``make check-scan``)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - polarity
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - ``clk``
+     - 1107
+     - inverting
+     - 55.548
+     - 57.564
+   * - 1
+     - ``clk``
+     - 1107
+     - inverting
+     - 67.980
+     - 69.996
+   * - 2
+     - ``clk``
+     - 1107
+     - inverting
+     - 80.460
+     - 82.428
+   * - 3
+     - ``clk``
+     - 1108
+     - non-inverting
+     - 92.892
+     - 94.860
+   * - 4
+     - ``clk``
+     - 1107
+     - inverting
+     - 105.324
+     - 107.340
+   * - 5
+     - ``clk``
+     - 1107
+     - inverting
+     - 117.756
+     - 119.772
+   * - 6
+     - ``clk``
+     - 1108
+     - non-inverting
+     - 130.236
+     - 132.204
+   * - 7
+     - ``cfg_clk``
+     - 184
+     - non-inverting
+     - 44.316
+     - 46.332
+
+For a shift the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns. ``scan_en`` also drives the SE pin of every clock gate, so all gated registers shift. The shift simulation on the routed database moved 80 bits through every chain with no mismatch.
+
+In functional mode ``scan_en`` must be held at 0. The functional constraints set it constant, so a ``scan_en`` that moves during operation is not covered by any timing. ``scan_out`` follows the last register of each chain and toggles with functional data, so the texture unit must not use it outside test.
+
+Views
+-----
+
+Next to the GDS from ``make gds``, ``make views`` writes the hand-off views from the final database: the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist, SPEF for both corners, the SDC of each mode and the pin list.
+
+The views do not carry the following:
+
+* a TT timing model, or any shift-mode model (shift timing needs the netlist, the SPEF and the shift SDC),
+* power or leakage,
+* port drivers, which the texture unit gives from its own cells,
+* separate RC corners, because the kit has one set of extraction rules and both SPEF files hold the same network,
+* antenna figures in the LEF, so the texture unit's antenna check does not see the gates behind the block's pins.
+
+Some figures are estimates. The SRAM's Liberty view is typical only, so the SDC derates its arcs by 1.4 at SS and by 0.85 early and 1.1 late at FF (see :doc:`plan`, Budgets). Every SRAM path in the models and in the timing figures rests on that derate. The power and IR drop figures rest on the 3 mW taken for each SRAM.

@@ -2,7 +2,7 @@
 
 .PHONY: cts route eco finish gds views signoff
 
-BACKEND_THREADS := 6
+BACKEND_THREADS := 8
 KLAYOUT ?= klayout
 SIGNOFF_RUN_OUT ?= build/signoff/$(TOP)
 export KLAYOUT
@@ -20,10 +20,10 @@ BACKEND_TIMING = flow/corners.tcl $(LIBS_SLOW) $(LIBS_FAST_UNIQUE) $(SRAM_LIB) $
 # Logged step, as for the physical stages
 define backend_step
 	@echo "$(1): running"
-	@start=$$(date +%s); \
-	$(2) > $(BUILD_DIR)/$(1).log 2>&1; status=$$?; \
+	@/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/$(1).time env $(2) > $(BUILD_DIR)/$(1).log 2>&1; \
+	status=$$?; \
 	grep -h '^\(cts\|route\|eco\|finish\|stream\|views\):' $(BUILD_DIR)/$(1).log; \
-	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	echo "$(1): $$(tail -n 1 $(BUILD_DIR)/$(1).time), exit $$status"; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD_DIR)/$(1).log; exit $$status; fi
 endef
 
@@ -89,7 +89,11 @@ views: $(VIEW_FILES)
 # if either does.
 signoff: $(FINAL_FILES) $(VIEW_FILES)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_RUN_OUT) || status=$$?; \
-	$(MAKE) --no-print-directory check-reset check-scan check-util check-fanout check-stages \
+	/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/8_signoff.time \
+		$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_RUN_OUT) || status=$$?; \
+	echo "8_signoff: $$(tail -n 1 $(BUILD_DIR)/8_signoff.time)"; \
+	/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/8_checks.time \
+		$(MAKE) --no-print-directory check-reset check-scan check-util check-fanout check-stages \
 		CHECK_ODB=$(BUILD_DIR)/6_final.odb STAGES_OPTIONS=--propagated || status=$$?; \
+	echo "8_checks: $$(tail -n 1 $(BUILD_DIR)/8_checks.time)"; \
 	exit $$status

@@ -12,10 +12,10 @@ OPENROAD_PY = $(PHYSICAL_ENV) $(OPENROAD) -python -no_init -no_splash -threads $
 # a failure the tail of the log.
 define logged
 	@echo "$(1): running"
-	@start=$$(date +%s); \
-	$(2) > $(BUILD_DIR)/$(1).log 2>&1; status=$$?; \
+	@/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/$(1).time env $(2) > $(BUILD_DIR)/$(1).log 2>&1; \
+	status=$$?; \
 	grep -h '^\(floorplan\|pdn\|scan\|clone\|place\|repair\|check\):' $(BUILD_DIR)/$(1).log; \
-	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	echo "$(1): $$(tail -n 1 $(BUILD_DIR)/$(1).time), exit $$status"; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD_DIR)/$(1).log; exit $$status; fi
 endef
 

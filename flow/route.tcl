@@ -29,25 +29,66 @@ estimate_parasitics -global_routing
 report_corners "after global route"
 
 # Repair on global-route parasitics
-# The scan_en case is lifted while repairing, or its buffer tree is left as it stands.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/6_1_congestion_design.rpt
+# Extracted slews came out up to 1.36 times the global-route estimate at FF on long
+# buffered nets (runs/slew.rst), so slew and capacitance are repaired to 73% of the
+# limit. The scan_en case is lifted while repairing, or its buffer tree is left as it
+# stands.
+set electrical_margin 27
 
-estimate_parasitics -global_routing
+proc repair_electrical {margin} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $margin -cap_margin $margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+proc route_incremental {report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report
+    estimate_parasitics -global_routing
+}
+
+repair_electrical $electrical_margin
+route_incremental $build/6_1_congestion_design.rpt
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75 -verbose
 repair_timing -hold -hold_margin 10 -max_utilization 75 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/6_1_congestion_timing.rpt
+route_incremental $build/6_1_congestion_timing.rpt
 
-estimate_parasitics -global_routing
+# Second electrical pass
+# Legalizing the repair's buffers moves cells, and the incremental route then reroutes
+# their nets. On the third routed design that took one decoded select from 276 ps to
+# 316 ps at SS (330 ps at FF) right after the repair had passed it, and timing repair
+# moves cells again. The limits are therefore repaired once more on the final global
+# route, and setup again where that cost slack.
+repair_electrical $electrical_margin
+route_incremental $build/6_1_congestion_electrical.rpt
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75 -verbose
+    route_incremental $build/6_1_congestion_final.rpt
+}
+
 report_corners "after repair"
 report_clock clk {fill_* instr_* result_* scan_in* scan_out*}
 report_clock cfg_clk {csr_*}
+
+# Electrical margin left for extraction
+foreach corner {slow fast} {
+    set near 0
+    foreach check {max_slew max_capacitance} {
+        set listing $build/6_1_$corner.$check.rpt
+        report_check_types -$check -scenes $corner -max_count 1000 -no_line_splits > $listing
+        set file [open $listing]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^\S+\s+([-0-9.e]+)\s+([-0-9.e]+)\s} $line -> limit value]
+                    && $value > (1.0 - $electrical_margin / 100.0) * $limit} {
+                incr near
+            }
+        }
+        close $file
+    }
+    puts "route: $near pins over [expr {100 - $electrical_margin}]% of a slew or capacitance limit at $corner"
+}
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so this only confirms that none apply.

@@ -1,4 +1,4 @@
-include = ["signoff/osoyoos_me.limits.toml", "signoff/osoyoos_me.power.toml"]
+include = ["signoff/osoyoos_me.limits.toml", "signoff/osoyoos_me.power.toml", "signoff/osoyoos_me.faults.toml"]
 design = "design.json"
 patience = 3
 
