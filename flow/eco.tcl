@@ -67,10 +67,12 @@ set electrical [electrical_violations "before"]
 
 # Margins
 # Setup below 5 ps and any hold miss are repaired to 5 ps, which is more than rerouting
-# a few nets moves a path. Hold that is met is left alone, because every hold buffer is
-# one more cell for the router to fit in among locked ones.
+# a few nets moves a path. A block that is routed again for any reason also gets hold
+# below 2 ps repaired to 2 ps, because the router rewires clock nets next to its repairs.
+# On the third design that took 0.3 ps from the worst scan hold path at FF.
 set setup_margin 5.0
 set hold_margin 5.0
+set hold_reroute_margin 2.0
 if {$setup >= $setup_margin && $hold >= 0.0 && !$electrical} {
     file copy -force $build/6_route.odb $build/6_eco.odb
     file mtime $build/6_eco.odb [clock seconds]
@@ -171,6 +173,9 @@ if {$setup < $setup_margin} {
 # Hold
 if {$hold < 0.0} {
     repair_timing -hold -hold_margin $hold_margin -verbose
+    lassign [report_signoff_figures "hold repaired"] setup hold
+} elseif {$hold < $hold_reroute_margin} {
+    repair_timing -hold -hold_margin $hold_reroute_margin -verbose
     lassign [report_signoff_figures "hold repaired"] setup hold
 }
 

@@ -92,11 +92,12 @@ check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
 	@echo "check-floorplan-selftest: PASS, failed on the bad input as it should"
 
 # Qt draws off screen, without a display.
-$(BUILD_DIR)/5_repair.png: flow/layout_png.tcl $(BUILD_DIR)/5_repair.odb
-	$(call logged,5_picture,QT_QPA_PLATFORM=offscreen $(OPENROAD_TCL) flow/layout_png.tcl)
+$(BUILD_DIR)/6_final.png: flow/layout_png.tcl $(BUILD_DIR)/6_final.odb
+	$(call logged,6_picture,QT_QPA_PLATFORM=offscreen $(OPENROAD_TCL) flow/layout_png.tcl)
 
-layout-png: $(BUILD_DIR)/5_repair.png
+layout-png: $(BUILD_DIR)/6_final.png
 
 # Small copy of the picture for runs/ (ImageMagick)
-runs/layout.png: $(BUILD_DIR)/5_repair.png
-	convert $< -resize 480x -colors 64 $@
+runs/layout.png: $(BUILD_DIR)/6_final.png
+	convert $< -font DejaVu-Sans-Bold -pointsize 28 -fill white -stroke black -strokewidth 1 \
+		-draw "$$(cat $(BUILD_DIR)/6_final.labels)" -resize 640x -colors 64 $@

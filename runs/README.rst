@@ -96,6 +96,26 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0 (22 slew pins over)
      - 52,841
      - 7,685 of cells, core 23,083
+   * - slew against extraction, route stage replayed to global route with two repair passes (``slew.rst``)
+     - ade2ec1, on the third design's ``5_cts.odb``
+     - global route
+     - +0.2 (estimate)
+     - 0
+     - +6.8 at FF (estimate)
+     - 0
+     - not run
+     - 53,093
+     - 7,713 of cells
+   * - ECO stage on the third routed design, slew repair of ``net7769`` routed clean (``eco_fix.rst``)
+     - 3ddd37d, hold step after it
+     - ECO, stage's own extraction
+     - +10.1
+     - 0
+     - +2.4 at FF
+     - 0
+     - 0 (no slew pin over)
+     - 52,843
+     - 2 cells added
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 
