@@ -258,7 +258,7 @@ From window read to winner, each stage's worst register-to-register delay at SS 
 Floorplan
 ---------
 
-The outline is a 1.4:1 rectangle with its long edge north, where the texture unit abuts. The core is sized from the synthesized cell area at 54% utilization. From the estimate (about 6,500 um2 of cells and 6,224 um2 of SRAM) it is near 182 x 130 um, and the first synthesis sets the real figure.
+The outline is a 1.4:1 rectangle with its long edge north, where the texture unit abuts. The core was sized from the synthesized cell area at 54% utilization (6,216 um2 of cells and 6,224 um2 of SRAM at the RTL freeze), which gave a die of 181.764 x 130.68 um (1.39:1) with a 1.08 um margin on every side. That outline is now fixed, so cells that closure adds raise the utilization inside it.
 
 .. list-table::
    :header-rows: 1

@@ -67,22 +67,76 @@ $(FINAL_FILES) &: $(BUILD_DIR)/6_final.hash
 finish gds: $(FINAL_FILES)
 
 # Hand-off views
-# One session writes the abstract, netlist, pins and parasitics, and one more each
-# writes a corner's timing model and the shift SDC.
-VIEW_FILES = $(addprefix $(BUILD_DIR)/views/$(TOP),.lef .v .pins _slow.spef _fast.spef \
-	_slow.lib _fast.lib _func.sdc _shift.sdc)
+# One session writes the abstract, netlist, pin table and parasitics, one more each
+# writes a corner's timing model, and one more each a mode's SDC.
+.PHONY: views-commit check-views check-views-selftest
 
-$(BUILD_DIR)/7_views.hash: flow/handoff.tcl $(BACKEND_TIMING) $(BUILD_DIR)/6_final.odb FORCE
-	$(call input_hash,$(BACKEND_SETTINGS))
+VIEWS_THREADS ?= 4
+VIEWS_DIR := views
+VIEW_FILES = $(addprefix $(BUILD_DIR)/views/$(TOP),.lef .v .pins .pin_order _slow.spef _fast.spef \
+	_slow.lib _fast.lib _func.sdc _shift.sdc)
+COMMITTED_VIEWS = $(addprefix $(TOP),.lef .pins _slow.lib _fast.lib _func.sdc _shift.sdc)
+VIEWS_TCL = THREADS=$(VIEWS_THREADS) LIBS_FAST='$(LIBS_FAST_UNIQUE)' POWER_SOURCES=$(POWER_SOURCES) \
+	$(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+
+# The feed points enter by content only, since their own rule would build them again
+# from the power grid's database.
+$(BUILD_DIR)/7_views.hash: flow/handoff.tcl flow/pin_order.txt $(BACKEND_TIMING) $(BUILD_DIR)/6_final.odb FORCE
+	$(call input_hash,$(BACKEND_SETTINGS) POWER_SOURCES='$(shell sha256sum $(POWER_SOURCES))')
 
 $(VIEW_FILES) &: $(BUILD_DIR)/7_views.hash
 	@rm -rf $(BUILD_DIR)/views
-	$(call backend_step,7_views,VIEW_CORNER=none $(BACKEND_TCL) flow/handoff.tcl)
-	$(call backend_step,7_views_slow,VIEW_CORNER=slow $(BACKEND_TCL) flow/handoff.tcl)
-	$(call backend_step,7_views_fast,VIEW_CORNER=fast $(BACKEND_TCL) flow/handoff.tcl)
-	$(call backend_step,7_views_shift,VIEW_CORNER=shift $(BACKEND_TCL) flow/handoff.tcl)
+	$(call backend_step,7_views_physical,VIEW_SESSION=physical $(VIEWS_TCL) flow/handoff.tcl)
+	$(call backend_step,7_views_slow,VIEW_SESSION=slow $(VIEWS_TCL) flow/handoff.tcl)
+	$(call backend_step,7_views_fast,VIEW_SESSION=fast $(VIEWS_TCL) flow/handoff.tcl)
+	$(call backend_step,7_views_func,VIEW_SESSION=func $(VIEWS_TCL) flow/handoff.tcl)
+	$(call backend_step,7_views_shift,VIEW_SESSION=shift $(VIEWS_TCL) flow/handoff.tcl)
+	@ln -s ../6_final.gds $(BUILD_DIR)/views/$(TOP).gds
 
 views: $(VIEW_FILES)
+	@echo "views: $(BUILD_DIR)/views, with the GDS linked from $(BUILD_DIR)/6_final.gds"
+
+# Committed copies of the views that the integrator reads
+views-commit: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(BUILD_DIR)/views/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
+
+# Integrator's read
+# Each mode's session must print its PASS line, so that a crash or an early exit fails.
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+CHECK_VIEWS_WORK ?= $(BUILD_DIR)/check_views
+READ_VIEWS = VIEWS_DIR=$(CHECK_VIEWS_DIR) WORK_DIR=$(CHECK_VIEWS_WORK) LIBS_FAST='$(LIBS_FAST_UNIQUE)' \
+	$(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/read_views.tcl
+
+check-views: $(LIBS_SLOW) $(LIBS_FAST_UNIQUE)
+	@mkdir -p $(CHECK_VIEWS_WORK)
+	@status=0; \
+	for mode in func shift; do \
+		VIEW_MODE=$$mode $(READ_VIEWS) > $(CHECK_VIEWS_WORK)/$$mode.log 2>&1 || status=1; \
+		grep '^check-views:' $(CHECK_VIEWS_WORK)/$$mode.log; \
+		grep -q '^check-views: PASS' $(CHECK_VIEWS_WORK)/$$mode.log || status=1; \
+		if [ $$status -ne 0 ]; then grep -v '^check-views:' $(CHECK_VIEWS_WORK)/$$mode.log | tail -n 20; exit $$status; fi; \
+	done
+
+# The check must fail on views whose LEF lacks a pin, and for that reason.
+MISSING_PIN_VIEWS = $(CHECK_VIEWS_WORK)/missing_pin
+
+check-views-selftest: $(LIBS_SLOW) $(LIBS_FAST_UNIQUE)
+	@rm -rf $(MISSING_PIN_VIEWS)
+	@mkdir -p $(MISSING_PIN_VIEWS)
+	@cp $(addprefix $(CHECK_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(MISSING_PIN_VIEWS)/
+	@sed -i '/^  PIN fill_valid$$/,/^  END fill_valid$$/d' $(MISSING_PIN_VIEWS)/$(TOP).lef
+	@if grep -q 'PIN fill_valid$$' $(MISSING_PIN_VIEWS)/$(TOP).lef; then \
+		echo "check-views-selftest: FAIL, fill_valid could not be taken out of the LEF"; exit 1; fi
+	@if $(MAKE) --no-print-directory check-views CHECK_VIEWS_DIR=$(MISSING_PIN_VIEWS) \
+			CHECK_VIEWS_WORK=$(MISSING_PIN_VIEWS)/work > $(CHECK_VIEWS_WORK)/selftest.log 2>&1; then \
+		cat $(CHECK_VIEWS_WORK)/selftest.log; \
+		echo "check-views-selftest: FAIL, the check passed on a LEF without fill_valid"; exit 1; fi
+	@if ! grep -q '^check-views: FAIL, pin fill_valid' $(CHECK_VIEWS_WORK)/selftest.log; then \
+		tail -n 20 $(CHECK_VIEWS_WORK)/selftest.log; \
+		echo "check-views-selftest: FAIL, the check failed for another reason"; exit 1; fi
+	@grep -m 1 '^check-views: FAIL' $(CHECK_VIEWS_WORK)/selftest.log
+	@echo "check-views-selftest: PASS, failed on the LEF without fill_valid as it should"
 
 # Sign-off
 # Both the sign-off run and the project's own checks always run, and the target fails
