@@ -265,14 +265,17 @@ In functional mode ``scan_en`` must be held at 0. The functional constraints set
 Views
 -----
 
-Next to the GDS from ``make gds``, ``make views`` writes the hand-off views from the final database: the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist, SPEF for both corners, the SDC of each mode and the pin list.
+``make views`` writes the hand-off views from the final database: the GDS (linked from the finish stage, fill included), the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist without physical cells, SPEF for both corners, the SDC of each mode and the pin table. The LEF, the Liberty models, the SDC files and the pin table are also committed under ``views/`` by ``make views-commit``, and sign-off compares them with a fresh build. ``make check-views`` reads the committed views into a fresh OpenROAD session with the kit, places the block on a top outline with every port behind a kit buffer, and times one path each way at SS and FF (``runs/views.rst``).
+
+The LEF has one supply port per bump, on the M8 and M9 straps under each 16 um pad. M1 to M7 are blocked over the whole die, and M8 and M9 everywhere but at the pads. The SDC files are self-contained. Their port budgets are written as plain numbers counted from the ``clk`` and ``cfg_clk`` ports, because the block's reference (the mean arrival at its registers) does not exist at the top. They are exact for setup at SS and for hold at FF. One SDC serves both corners, so hold at SS and setup at FF at the ports are off by the difference in insertion delay between the corners.
 
 The views do not carry the following:
 
 * a TT timing model, or any shift-mode model (shift timing needs the netlist, the SPEF and the shift SDC),
+* derates inside the models, since the model writer ignores them, so the setup and hold arcs hold none of the block's 5% OCV (hold through the model on ``fill_data[0]`` reads about 11 ps better at FF than the block's own timing),
 * power or leakage,
 * port drivers, which the texture unit gives from its own cells,
 * separate RC corners, because the kit has one set of extraction rules and both SPEF files hold the same network,
 * antenna figures in the LEF, so the texture unit's antenna check does not see the gates behind the block's pins.
 
-Some figures are estimates. The SRAM's Liberty view is typical only, so the SDC derates its arcs by 1.4 at SS and by 0.85 early and 1.1 late at FF (see :doc:`plan`, Budgets). Every SRAM path in the models and in the timing figures rests on that derate. The power and IR drop figures rest on the 3 mW taken for each SRAM.
+Some figures are estimates. The SRAM's Liberty view is typical only, so the SDC derates its arcs by 1.4 at SS and by 0.85 early and 1.1 late at FF (see :doc:`plan`, Budgets). No input reaches an SRAM pin and no output leaves one without a register in between, so no arc of the models passes through an SRAM. The SRAM paths inside the block, the timing figures that involve them, and the power and IR drop figures, which take 3 mW for each SRAM, are estimates.

@@ -5,6 +5,7 @@
 BACKEND_THREADS := 8
 KLAYOUT ?= klayout
 SIGNOFF_RUN_OUT ?= build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 export KLAYOUT
 
 # The kit's FF SIMPLE RVT view is one file under two names, so it is read once.
@@ -144,7 +145,7 @@ check-views-selftest: $(LIBS_SLOW) $(LIBS_FAST_UNIQUE)
 signoff: $(FINAL_FILES) $(VIEW_FILES)
 	@status=0; \
 	/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/8_signoff.time \
-		$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_RUN_OUT) || status=$$?; \
+		$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_RUN_OUT) $(SIGNOFF_FLAGS) || status=$$?; \
 	echo "8_signoff: $$(tail -n 1 $(BUILD_DIR)/8_signoff.time)"; \
 	/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/8_checks.time \
 		$(MAKE) --no-print-directory check-reset check-scan check-util check-fanout check-stages \
