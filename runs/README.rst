@@ -116,9 +116,19 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0 (no slew pin over)
      - 52,843
      - 2 cells added
+   * - clean rebuild to GDS, ECO hold repair, whole sign-off run and own checks (``signoff_run4.rst``)
+     - ade2ec1
+     - GDS, views, sign-off in func and shift
+     - +5.5
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0 (worst slew 262 ps)
+     - 53,101
+     - 7,713 of cells, core 23,083
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 
 The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault known to need an RTL change. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The only one so far is commit 4905439, for cases 8 and 10 of the second design review.
 
-``layout.png`` is the repaired placement of the third design, drawn by ``make layout-png`` (``flow/layout_png.tcl``) and reduced by ``make runs/layout.png``.
+``layout.png`` is the routed block of the clean rebuild (``signoff_run4.rst``), drawn by ``make layout-png`` (``flow/layout_png.tcl``) and reduced, with the SRAM names, by ``make runs/layout.png``.

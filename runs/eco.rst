@@ -104,3 +104,44 @@ Third routed design
 -------------------
 
 On the third routed design the stage found no timing to mend (setup +10.0 ps, hold +1.2 ps) but 22 slew violations on one net, and its repair never routed clean. ``signoff_run3.rst`` records the three attempts. The stage now falls back to the unchanged routed database when the router stops a second time or leaves violations, and marks the copy with the current time, since a copy keeps the source's date and make would otherwise run the stage again.
+
+The cause of the DRT-1231 stop, a kept wire cut on a gcell line inside a scan flop's pin metal, and the fix are in ``eco_fix.rst``. With it the stage repaired ``net7769`` on the third design with one buffer and routed clean.
+
+Final design
+------------
+
+The clean rebuild (``signoff_run4.rst``, commit ade2ec1) reached the ECO stage with no slew or capacitance violation, setup +5.7 ps at SS and hold -1.4 ps at FF, on one scan path into a lane accumulator. That is a small real change on the final database, and the stage made it::
+
+   eco: before, func setup at SS wns 5.7 tns 0.0 ps, hold at FF wns -1.4 ps
+   eco: before, 0 slew and 0 capacitance violations
+   eco: hold repaired, func setup at SS wns 5.7 tns 0.0 ps, hold at FF wns 5.3 ps
+   eco: 8 new cells padded by one site
+   eco: 0 cells resized, 8 added, 0 removed, 0 moved, 16 nets to route again
+   eco: 41 kept nets end on pin metal at a gcell line, routed again
+   eco: 0 violations after detailed route
+   eco: after, func setup at SS wns 5.5 tns 0.0 ps, hold at FF wns 5.1 ps
+   eco: after, 0 slew and 0 capacitance violations
+
+The router began its first pass with 464 violations and ended its sixth with none (464, then 2 in the fourth and fifth passes, then 0). The repair session took 1,413 s on 8 threads with a peak of 25.2 GB. Sign-off then timed the written database at +5.5 ps setup at SS and +5.1 ps hold at FF, the stage's own figures to the tenth of a picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - after the ECO stage
+   * - setup WNS at SS (func)
+     - +5.7 ps
+     - +5.5 ps
+   * - hold WNS at FF (func)
+     - -1.4 ps
+     - +5.1 ps
+   * - slew over 0.32 ns
+     - 0
+     - 0
+   * - cells added
+     -
+     - 8 hold buffers
+   * - router violations
+     - 0
+     - 0

@@ -72,3 +72,30 @@ reason = "CONTROL uses bits 0 and 1 and STATUS bit 4 of a write, and no other re
 what = "unread_input"
 names = ["instr_data[25]", "instr_data[26]", "instr_data[27]", "instr_data[28]", "instr_data[29]", "instr_data[30]", "instr_data[31]", "instr_data[32]", "instr_data[33]", "instr_data[34]", "instr_data[35]", "instr_data[36]", "instr_data[37]", "instr_data[38]", "instr_data[39]", "instr_data[40]", "instr_data[41]", "instr_data[42]", "instr_data[43]", "instr_data[44]", "instr_data[45]", "instr_data[46]", "instr_data[47]"]
 reason = "reserved instruction bits, which the texture cache sends as 0 and the block ignores"
+
+# Hand-off views
+# make views writes them from build/flow/6_final.odb and make views-commit copies the
+# small ones to views/. The GDS, netlist and SPEF are built only.
+[[rebuilt]]
+committed = "views/osoyoos_me.lef"
+built = "build/flow/views/osoyoos_me.lef"
+
+[[rebuilt]]
+committed = "views/osoyoos_me_slow.lib"
+built = "build/flow/views/osoyoos_me_slow.lib"
+
+[[rebuilt]]
+committed = "views/osoyoos_me_fast.lib"
+built = "build/flow/views/osoyoos_me_fast.lib"
+
+[[rebuilt]]
+committed = "views/osoyoos_me_func.sdc"
+built = "build/flow/views/osoyoos_me_func.sdc"
+
+[[rebuilt]]
+committed = "views/osoyoos_me_shift.sdc"
+built = "build/flow/views/osoyoos_me_shift.sdc"
+
+[[rebuilt]]
+committed = "views/osoyoos_me.pins"
+built = "build/flow/views/osoyoos_me.pins"
