@@ -122,7 +122,7 @@ The clean rebuild (``signoff_run4.rst``, commit ade2ec1) reached the ECO stage w
    eco: after, func setup at SS wns 5.5 tns 0.0 ps, hold at FF wns 5.1 ps
    eco: after, 0 slew and 0 capacitance violations
 
-The router began its first pass with 464 violations and ended its sixth with none (464, then 2 in the fourth and fifth passes, then 0). The repair session took 1,413 s on 8 threads with a peak of 25.2 GB. Sign-off then timed the written database at +5.5 ps setup at SS and +5.1 ps hold at FF, the stage's own figures to the tenth of a picosecond.
+The router ended its six passes with 464, 111, 85, 2, 2 and 0 violations. The repair session took 1,413 s on 8 threads with a peak of 25.2 GB. When the stage ran again on the same routed database with the hold step of ``eco_fix.rst`` added (which this case does not reach, since hold was below zero), it wrote a database of the same content, so the finish stage did not run again. Sign-off then timed the written database at +5.5 ps setup at SS and +5.1 ps hold at FF, the stage's own figures to the tenth of a picosecond.
 
 .. list-table::
    :header-rows: 1

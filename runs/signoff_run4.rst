@@ -11,7 +11,18 @@ The only failure was the pending row for slew, which had nothing left to hold::
 
 Every own check passed in the same command (scan shift through all eight chains, four-state reset, utilization and SLVT share, lane-feeder fanout, stage balance). The lock check had nothing to compare in that clone and said so.
 
-Commit 10c5a67 removed the row, and later commits added the ECO stage's hold step, the new hand-off views and their ``[[rebuilt]]`` entries. The committed views were built from this run's final database.
+Commit 10c5a67 removed the row, and later commits added the ECO stage's hold step, the new hand-off views and their ``[[rebuilt]]`` entries. The committed views were built from this run's final database. The same folder was then brought to commit 940a2e4 and ``make signoff SIGNOFF_FLAGS=--record`` ran there. Make ran the ECO stage again, because its script had changed, and it wrote a database of the same content, so the finish stage was skipped and only the views were written again, equal to the committed ones. That pass signed the block off and recorded ``runs/signoff.csv``::
+
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS osoyoos_me: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   check-reset: PASS, 0 X or Z on control outputs in 282 samples after power-up, core reset and register-port reset
+   check-scan: PASS, 0 mismatches shifting 80 bits through 8 chains of 1107/1107/1107/1108/1107/1107/1108/184 registers, 0 scan flops off the chains, 0 flops without scan
+   check-util: PASS, utilization 60.6% (ceiling 65%), SLVT 0.7% (ceiling 35%)
+   check-fanout: PASS, worst fanout 24 sinks past buffers (u_search.stage1_left[5]_reg_clone10), 0 registers over 24
+   check-stages: PASS, spread 152.2 ps between stage 8 (1152.4 ps) and stage 4 (1000.2 ps), limit 168 ps (20% of 841.7 ps), propagated clocks, parasitics estimated from placement
+
+The clone has no copy of the locked limits beside it, so its lock check had nothing to compare. In the working checkout, where they are, ``signoff run --only lock`` passed on the same commit.
 
 Stages
 ------

@@ -6,11 +6,11 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 The picture is the routed block of the signed-off run: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them.
 
-**Status.** A clean rebuild from an empty build folder (`runs/signoff_run4.rst`, commit ade2ec1) passed every check of `signoff run` in both modes and every own check. Its one failure was the pending row for slew, which no longer had anything to hold and was removed. The release run is described at the end of this page.
+**Status: signed off.** A clean rebuild from an empty build folder (`runs/signoff_run4.rst`, commit ade2ec1) passed every check of `signoff run` in both modes and every own check, but for the pending row for slew, which no longer had anything to hold and was removed. Brought to commit 940a2e4 in the same folder, `make signoff` gave SIGNOFF PASS with every own check passing, and recorded `runs/signoff.csv`. The release run is described at the end of this page.
 
 ## Targets
 
-Figures are from the clean rebuild of commit ade2ec1 (`runs/signoff_run4.rst`). SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates, and so are the power and IR figures, which take the SRAMs at 3 mW each.
+Figures are from the clean rebuild of commit ade2ec1 and its sign-off run on commit 940a2e4 (`runs/signoff_run4.rst`). SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates, and so are the power and IR figures, which take the SRAMs at 3 mW each.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
