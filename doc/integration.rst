@@ -3,7 +3,7 @@ Integration notes
 
 Osoyoos-ME is placed in the texture unit as one flat hard macro, with its north edge against the texture cache. Its ports, handshakes, registers and reset timing are given in :doc:`interface` and are not repeated here.
 
-The figures below are from the third routed design, either from its whole sign-off run (run record "Third routed design, ECO attempts and whole sign-off run") or from the hand-off views that ``make views`` wrote from the same database. Each table says which. They will be replaced by the figures of the final run. Note that this design is not signed off yet. Slew is over the 0.32 ns limit on 22 pins of one internal net (worst 353 ps at FF), and the views describe the block with that miss in it.
+The figures below are from the signed-off block, either from its sign-off run (run record "Clean rebuild and whole sign-off run") or from the hand-off views that ``make views`` wrote from the same database. Each table says which.
 
 Placement
 ---------
@@ -91,7 +91,7 @@ Both clocks enter at the west edge and each drives a tree of its own inside the 
      - 10 ns
      - 1.6 ns each way on the register port
 
-The port budgets are counted from the mean arrival of the clock at the block's registers, not from the pin. The texture unit should therefore balance its tree with the ``clk`` pin taken as a sink whose insertion delay is that mean arrival, so that the block's port registers are clocked together with the texture cache's registers. At SS the pin must then see each edge about 325 ps ahead of those registers, and about 197 ps ahead at FF. Every north port goes straight into or out of a register, so the block adds no path from port to port. The Liberty models carry the trees as minimum and maximum clock-tree arcs on ``clk`` and ``cfg_clk``, written without a port driver.
+The port budgets are counted from the mean arrival of the clock at the block's registers, not from the pin. The texture unit should therefore balance its tree with the ``clk`` pin taken as a sink whose insertion delay is that mean arrival, so that the block's port registers are clocked together with the texture cache's registers. At SS the pin must then see each edge about 328 ps ahead of those registers, and about 199 ps ahead at FF. Every north port goes straight into or out of a register, so the block adds no path from port to port. The Liberty models carry the trees as minimum and maximum clock-tree arcs on ``clk`` and ``cfg_clk``, written without a port driver.
 
 .. list-table:: Clock arrival at the registers (ps)
    :header-rows: 1
@@ -102,37 +102,37 @@ The port budgets are counted from the mean arrival of the clock at the block's r
      - FF
      - source
    * - ``clk`` mean arrival
-     - 325.0
-     - 243.4
-     - 196.6
+     - 327.7
+     - 245.6
+     - 198.6
      - sign-off run, clocks
    * - ``clk`` spread over all registers
-     - 35.0
+     - 35.1
      - not written
-     - 30.1
+     - 31.2
      - hand-off views
    * - ``clk`` port registers, furthest from the mean
-     - 9.2
-     - 7.0
-     - 5.9
+     - 8.7
+     - 6.9
+     - 6.0
      - sign-off run, clocks
    * - ``cfg_clk`` mean arrival
-     - 85.7
-     - 62.1
-     - 48.5
+     - 85.8
+     - 62.2
+     - 48.6
      - sign-off run, clocks
    * - ``cfg_clk`` spread over all registers
-     - 6.3
+     - 6.5
      - not written
-     - 4.9
+     - 5.2
      - hand-off views
    * - ``cfg_clk`` port registers, furthest from the mean
-     - 3.3
-     - 2.7
-     - 2.5
+     - 3.5
+     - 2.9
+     - 2.6
      - sign-off run, clocks
 
-The mean arrivals of the hand-off view sessions equal the sign-off run's at SS and FF. Clock slew at the registers was 23.3 ps at TT in the sign-off run.
+The mean arrivals of the hand-off view sessions equal the sign-off run's at SS and FF. Clock slew at the registers was 20.9 ps at TT in the sign-off run.
 
 In shift mode both clocks run at 10 ns and each chain stays on its own clock, so the two can be pulsed together or apart. The scan ports then have 3 ns each way, also from the mean arrival.
 
@@ -187,11 +187,11 @@ The static IR drop that the specification limits to 3% per rail is the sum of th
    * - leakage
      - 0.58
    * - dynamic, standard cells and SRAM Liberty views
-     - 44.17
+     - 44.18
    * - SRAM allowance, 3 mW for each of the four
      - 12.00
    * - total
-     - 56.75
+     - 56.76
 
 The SRAMs account for 25.7 mW of the total, their Liberty views' 13.7 mW plus the allowance, and the clock network for 7.6 mW. The activity comes from a simulation without cell delays, so glitch power is left out. The Liberty models among the views carry no power or leakage, so the texture unit's power analysis must take its figures for the block from here.
 
@@ -200,7 +200,7 @@ Scan
 
 Full scan has eight chains of ASAP7 scan flops, stitched by location after placement. Chains 0 to 6 hold every ``clk`` register and chain 7 every ``cfg_clk`` register, so no chain crosses clocks and no lockup latch is needed. The scan flops have only an inverted output, so the polarity of a chain depends on its length and buffering.
 
-.. list-table:: Chains (flow's chain record of the third design, confirmed on its routed database by ``make check-scan``)
+.. list-table:: Chains (the flow's chain record of the signed-off block, confirmed on its routed database by ``make check-scan``)
    :header-rows: 1
 
    * - chain
