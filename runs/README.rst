@@ -126,6 +126,16 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0 (worst slew 262 ps)
      - 53,101
      - 7,713 of cells, core 23,083
+   * - release: clean checkout, ``make signoff``, and ``signoff run --release`` (``release.rst``)
+     - 940a2e4
+     - GDS, views, sign-off in func and shift, release bars
+     - +5.5
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0 (worst slew 262 ps)
+     - 53,101
+     - 7,713 of cells, core 23,083
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 

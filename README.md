@@ -6,7 +6,7 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 The picture is the routed block of the signed-off run: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them.
 
-**Status: signed off.** A clean rebuild from an empty build folder (`runs/signoff_run4.rst`, commit ade2ec1) passed every check of `signoff run` in both modes and every own check, but for the pending row for slew, which no longer had anything to hold and was removed. Brought to commit 940a2e4 in the same folder, `make signoff` gave SIGNOFF PASS with every own check passing, and recorded `runs/signoff.csv`. The release run is described at the end of this page.
+**Status: signed off.** A clean rebuild from an empty build folder (`runs/signoff_run4.rst`, commit ade2ec1) passed every check of `signoff run` in both modes and every own check, but for the pending row for slew, which no longer had anything to hold and was removed. Brought to commit 940a2e4 in the same folder, `make signoff` gave SIGNOFF PASS with every own check passing, and recorded `runs/signoff.csv`. A second clean checkout of 940a2e4, the release commit, gave SIGNOFF PASS in one `make signoff` (`runs/release.rst`).
 
 ## Targets
 
@@ -55,7 +55,14 @@ RTL freeze: the RTL was frozen at commit 1aae354 and changed once since, at comm
 
 ## Release 1.0
 
-Release 1.0 is made by `make signoff` from a clean checkout of the release commit, followed by `signoff run signoff/osoyoos_me.toml --release`. Both results are recorded in `runs/release.rst`.
+Release 1.0 is commit 940a2e4, tagged `v1.0`. Later commits add run records and this page only.
+
+| run | date | commit | result |
+|---|---|---|---|
+| `signoff run --release` on the clean rebuild's database | 2026-12-23 | 940a2e4 | SIGNOFF PASS, 30 passed, every planted fault caught, nothing open |
+| `make signoff` from a clean checkout | 2026-12-23 | 940a2e4 | SIGNOFF PASS, 30 passed, every own check passing, views equal to the committed ones, 1 h 43 min |
+
+Nothing is pending. The items listed as open above are weaknesses that no check fails on. `runs/release.rst` holds both runs.
 
 ## Use
 
