@@ -64,6 +64,8 @@ Positions below are in pixels for steps 1 and 2 and in quarter pixels for steps 
 
 Here b is the block's position, pred the instruction's predictor and ws the winner of step s. Step 1 reaches 8 pixels either side of its center and 7 more for the block, so the clamp to [8, 48] keeps all of its candidates inside the window. Every later step is centered on the previous winner, even at the window's edge.
 
+When the clamp moves c1 on an axis (b + pred below 8 or above 48), the search is not centered on the predictor, and its vector is not a refinement of it. The frame interpolator that consumes the vectors treats such a vector differently, so the result carries one flag per axis, ``clamped_x`` and ``clamped_y``, set exactly when b + pred lies outside [8, 48] on that axis. The flags depend on the instruction alone. The sequencer computes them beside the clamp when it takes an instruction, and the result queue stores them with the instruction's reservation, so they never pass through the search pipeline.
+
 A candidate is valid when its position lies in [0, 56] pixels on each axis (0 to 224 in quarter pixels). It and every tap with a non-zero weight then lie inside the window. Only valid candidates take part in the argmin, and the others are excluded whatever their SAD. The center of steps 2 to 4 is a previous winner and always valid, so every step has a winner. For example, with a winner of step 2 at x = 0, step 3 tests x = 0 and +0.5 and excludes -0.5.
 
 Row and column numbers are taken modulo 64, so a step near the edge reads rows and columns past it. Only excluded candidates and taps of weight 0 use them, so the row count never depends on the position. The row pipeline of step 3 or 4 pairs each row with the one before it, so a candidate at y = 56 pairs row 63 with a wrapped row 0 at weight 0.
