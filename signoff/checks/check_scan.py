@@ -17,6 +17,7 @@ NAME = "check-scan"
 CHAINS = 8
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 REPEATER = re.compile(r"(BUF|INV|HB)")
+RECORD_COLUMNS = ["chain", "clock", "length", "polarity", "first", "last"]
 
 
 def options():
@@ -55,7 +56,34 @@ def follow(net, seen):
     return found
 
 
-def trace_chain(block, index):
+def clock_root(net, roots):
+    """The input port that a clock net comes from, through buffers and clock gates."""
+    path = []
+    while net is not None and net.getName() not in roots:
+        if net.getName() in path:
+            break
+        path.append(net.getName())
+        ports = [term.getName() for term in net.getBTerms() if term.getIoType() == "INPUT"]
+        if ports:
+            roots[net.getName()] = ports[0]
+            break
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        inst = drivers[0].getInst()
+        gate = inst.getMaster().getName().startswith("ICG")
+        inputs = [term for term in inst.getITerms() if term.isInputSignal()
+                  and (not gate or term.getMTerm().getName() == "CLK")]
+        if len(inputs) != 1:
+            break
+        net = inputs[0].getNet()
+    root = roots.get(net.getName()) if net is not None else None
+    for name in path:
+        roots[name] = root
+    return root
+
+
+def trace_chain(block, index, roots):
     port = block.findBTerm(f"scan_in[{index}]")
     if port is None or port.getNet() is None:
         raise CheckError(f"scan_in[{index}] is missing or unconnected")
@@ -85,9 +113,15 @@ def trace_chain(block, index):
         net = output.getNet()
     if not flops:
         raise CheckError(f"chain {index} holds no register")
-    clock = flops[0].findITerm("CLK").getNet().getName() if flops else ""
+    clocks = set()
+    for flop in flops:
+        pin = flop.findITerm("CLK")
+        root = clock_root(pin.getNet(), roots) if pin is not None else None
+        if root is None:
+            raise CheckError(f"the clock of {flop.getName()} on chain {index} comes from no input port")
+        clocks.add(root)
     return {"length": len(flops), "inverting": bool(inverted), "first": flops[0].getName(),
-            "last": flops[-1].getName(), "clock_net": clock,
+            "last": flops[-1].getName(), "clock": " and ".join(sorted(clocks)),
             "names": [flop.getName() for flop in flops]}
 
 
@@ -98,7 +132,8 @@ def trace(odb_path, folder):
     design = Design(tech)
     design.readDb(need_file(odb_path))
     block = design.getBlock()
-    chains = [trace_chain(block, index) for index in range(CHAINS)]
+    roots = {}
+    chains = [trace_chain(block, index, roots) for index in range(CHAINS)]
     chained = {name for chain in chains for name in chain["names"]}
     scan_flops = [inst.getName() for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("SDF")]
@@ -142,22 +177,63 @@ def cell_models(folder):
     return path
 
 
-def flow_record(odb_path, chains):
-    record = os.path.splitext(odb_path)[0] + ".chains"
-    if not os.path.exists(record):
-        return f"note: no chain record {os.path.relpath(record, ROOT)} to compare with"
-    with open(record) as text:
-        rows = [line.split() for line in text.read().splitlines()[1:] if line.strip()]
+def unescaped(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_record(path):
+    """Rows of the flow's chain record, as the netlist trace gives them."""
+    name = os.path.relpath(path, ROOT)
+    if not os.path.isfile(path):
+        raise CheckError(f"no chain record {name} beside the database")
+    with open(path) as text:
+        lines = [line.split() for line in text.read().splitlines() if line.strip()]
+    if not lines or lines[0] != RECORD_COLUMNS:
+        raise CheckError(f"{name} does not start with the columns {' '.join(RECORD_COLUMNS)}")
+    rows = []
+    for number, fields in enumerate(lines[1:]):
+        if (len(fields) != len(RECORD_COLUMNS) or fields[0] != str(number)
+                or not fields[2].isdigit() or fields[3] not in ("inverting", "non-inverting")):
+            raise CheckError(f"{name} has an unreadable row for chain {number}: {' '.join(fields)}")
+        rows.append({"clock": fields[1], "length": int(fields[2]),
+                     "inverting": fields[3] == "inverting",
+                     "first": unescaped(fields[4]), "last": unescaped(fields[5])})
     if len(rows) != CHAINS:
-        raise CheckError(f"{os.path.relpath(record, ROOT)} lists {len(rows)} chains")
-    for row, chain in zip(rows, chains):
-        length, polarity = int(row[2]), row[3]
-        inverting = polarity == "inverting"
-        if length != chain["length"] or inverting != chain["inverting"]:
-            raise CheckError(f"chain {row[0]} is {chain['length']} long and "
-                             f"{'inverting' if chain['inverting'] else 'non-inverting'} in the "
-                             f"netlist, but {length} and {polarity} in the flow's record")
-    return f"the flow's record {os.path.relpath(record, ROOT)} agrees"
+        raise CheckError(f"{name} lists {len(rows)} chains, not {CHAINS}")
+    return rows
+
+
+def polarity(inverting):
+    return "inverting" if inverting else "non-inverting"
+
+
+def compare_record(odb_path, chains):
+    path = os.path.splitext(odb_path)[0] + ".chains"
+    name = os.path.relpath(path, ROOT)
+    disagreements = []
+    for index, (row, chain) in enumerate(zip(read_record(path), chains)):
+        pairs = [("clock", chain["clock"], row["clock"]),
+                 ("length", chain["length"], row["length"]),
+                 ("polarity", polarity(chain["inverting"]), polarity(row["inverting"])),
+                 ("first", unescaped(chain["first"]), row["first"]),
+                 ("last", unescaped(chain["last"]), row["last"])]
+        fields = [f"{field} {traced} against {recorded}" for field, traced, recorded in pairs
+                  if traced != recorded]
+        if fields:
+            disagreements.append(f"chain {index} disagrees with {name} (netlist against record): "
+                                 + ", ".join(fields))
+    if len(disagreements) > 1:
+        for line in disagreements:
+            print(line)
+    if disagreements:
+        more = len(disagreements) - 1
+        others = ""
+        if more == 1:
+            others = ", and 1 more chain disagrees"
+        elif more > 1:
+            others = f", and {more} more chains disagree"
+        raise CheckError(disagreements[0] + others)
+    print(f"clock, length, polarity and end registers of every chain agree with {name}")
 
 
 def main():
@@ -197,11 +273,11 @@ def main():
     chains = traced["chains"]
     for index, chain in enumerate(chains):
         print(f"chain {index}: {chain['length']} registers, "
-              f"{'inverting' if chain['inverting'] else 'non-inverting'}, clock net "
-              f"{chain['clock_net']}, {chain['first']} to {chain['last']}")
+              f"{polarity(chain['inverting'])}, clock {chain['clock']}, "
+              f"{unescaped(chain['first'])} to {unescaped(chain['last'])}")
     print(f"{sum(chain['length'] for chain in chains)} of {traced['scan_flops']} scan flops "
           f"on the chains, {traced['plain_flops']} flops without scan")
-    print(flow_record(odb_path, chains))
+    compare_record(odb_path, chains)
 
     with open(os.path.join(folder, "chains.svh"), "w") as out:
         lengths = ", ".join(f"16'd{chain['length']}" for chain in reversed(chains))

@@ -104,8 +104,14 @@ def main():
     print(f"SLVT share     {share:5.1f}%  {slvt} of {count['logic']} cells "
           f"(ceiling {args.max_slvt:.0f}%)")
 
-    passed = utilization <= args.max_utilization and share <= args.max_slvt
-    finish(NAME, passed, f"utilization {utilization:.1f}% (ceiling {args.max_utilization:.0f}%), "
+    failures = []
+    if utilization > args.max_utilization:
+        failures.append(f"utilization {utilization:.1f}% of the core, above {args.max_utilization:.0f}%")
+    if share > args.max_slvt:
+        failures.append(f"SLVT share {share:.1f}% of cells, above {args.max_slvt:.0f}%")
+    if failures:
+        finish(NAME, False, "; ".join(failures))
+    finish(NAME, True, f"utilization {utilization:.1f}% (ceiling {args.max_utilization:.0f}%), "
            f"SLVT {share:.1f}% (ceiling {args.max_slvt:.0f}%)")
 
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Placed databases for the self-tests of the database checks, all bad but scan_good.
 
+Every scan case but scan_no_record has a chain record beside its database.
+
 Run under openroad -python with the output folder and the case as arguments.
 """
 
@@ -49,7 +51,7 @@ def netlist(path, top, cells, nets, ports=(("input", "clk", 1),)):
         out.write("endmodule\n")
 
 
-def build(folder, top, cells, core, placer, ports=(("input", "clk", 1),), module=None):
+def build(folder, top, cells, core, placer, ports=(("input", "clk", 1),), module=None, record=None):
     nets = {net for _, _, pins in cells for net in pins.values()}
     verilog = os.path.join(folder, f"{top}.v")
     module = module or top
@@ -74,12 +76,21 @@ def build(folder, top, cells, core, placer, ports=(("input", "clk", 1),), module
         inst.setLocation(int((1 + x) * micron), int((1 + y) * micron))
         inst.setPlacementStatus("PLACED")
     design.writeDb(os.path.join(folder, f"{top}.odb"))
+    if record:
+        record(block)
 
 
 def overfull():
-    # A 3 x 3 um core holding 200 SLVT inverters is far past any utilization ceiling.
-    cells = [("INVx1_ASAP7_75t_SL", f"inverter_{i}", {"A": "clk", "Y": f"n{i}"}) for i in range(200)]
+    # A 3 x 3 um core holding 200 LVT inverters is far past any utilization ceiling.
+    cells = [("INVx1_ASAP7_75t_L", f"inverter_{i}", {"A": "clk", "Y": f"n{i}"}) for i in range(200)]
     return cells, (3.0, 3.0), lambda index, inst: (0.216 * (index % 13), 0.27 * (index // 13 % 11))
+
+
+def slvt():
+    # A roomy core with 30 of its 40 inverters SLVT.
+    cells = [(f"INVx1_ASAP7_75t_{'SL' if i < 30 else 'L'}", f"inverter_{i}",
+              {"A": "clk", "Y": f"n{i}"}) for i in range(40)]
+    return cells, (20.0, 20.0), lambda index, inst: (0.5 * (index % 30), 1.08 * (index // 30))
 
 
 def wide():
@@ -122,33 +133,65 @@ def skewed():
     return cells, (30.0, 30.0), lambda index, inst: (0.6 * (index % 40), 1.08 * (index // 40))
 
 
+def scan_clock(chain):
+    return "cfg_clk" if chain == 7 else "clk"
+
+
+def scan_register(chain, stage):
+    return f"u_chain{chain}.stage_reg[{stage}]"
+
+
 def scan(broken):
     # Eight chains of three scan flops. In the broken one the middle flop of chain 2 has
     # its SE tied low, so it captures D instead of shifting, which the trace cannot see.
     cells = [("TIELOx1_ASAP7_75t_L", "tie_low", {"L": "low"})]
     for chain in range(8):
-        clock = "cfg_clk" if chain == 7 else "clk"
         source = f"scan_in[{chain}]"
         for stage in range(3):
             enable = "low" if broken and (chain, stage) == (2, 1) else "scan_en"
             output = f"scan_out[{chain}]" if stage == 2 else f"chain{chain}_{stage}"
-            cells.append(("SDFHx1_ASAP7_75t_L", f"u_chain{chain}.stage{stage}_reg",
-                          {"CLK": clock, "D": "rst_n", "SE": enable, "SI": source, "QN": output}))
+            cells.append(("SDFHx1_ASAP7_75t_L", scan_register(chain, stage),
+                          {"CLK": scan_clock(chain), "D": "rst_n", "SE": enable, "SI": source,
+                           "QN": output}))
             source = output
     return cells, (20.0, 20.0), lambda index, inst: (0.8 * (index % 20), 1.08 * (index // 20))
 
 
-CASES = {"util_overfull": overfull, "fanout_wide": wide, "stages_skewed": skewed,
-         "scan_good": lambda: scan(False), "scan_broken": lambda: scan(True)}
+def write_record(path, block, longer_chain=None):
+    """The chain record as the flow writes it, but with longer_chain one register longer.
+
+    Names come from the database, so brackets keep their escapes as in the flow's record.
+    """
+    names = {inst.getName().replace("\\", ""): inst.getName() for inst in block.getInsts()}
+    with open(path, "w") as out:
+        out.write("chain clock length polarity first last\n")
+        for chain in range(8):
+            length = 4 if chain == longer_chain else 3
+            polarity = "inverting" if length % 2 else "non-inverting"
+            out.write(f"{chain} {scan_clock(chain)} {length} {polarity} "
+                      f"{names[scan_register(chain, 0)]} {names[scan_register(chain, 2)]}\n")
+
+
+# Scan cases: broken netlist, chain lengthened in the record
+SCAN_CASES = {"scan_good": (False, None), "scan_broken": (True, None), "scan_long_record": (False, 5),
+              "scan_no_record": (False, None)}
+CASES = {"util_overfull": overfull, "util_slvt": slvt, "fanout_wide": wide,
+         "stages_skewed": skewed}
 
 
 def main():
     folder, top = sys.argv[1:3]
     os.makedirs(folder, exist_ok=True)
-    cells, core, placer = CASES[top]()
-    if top.startswith("scan_"):
-        build(folder, top, cells, core, placer, TOP_PORTS, "osoyoos_me")
+    if top in SCAN_CASES:
+        broken, longer = SCAN_CASES[top]
+        cells, core, placer = scan(broken)
+        path = os.path.join(folder, f"{top}.chains")
+        if os.path.exists(path):
+            os.remove(path)
+        record = None if top == "scan_no_record" else lambda block: write_record(path, block, longer)
+        build(folder, top, cells, core, placer, TOP_PORTS, "osoyoos_me", record)
     else:
+        cells, core, placer = CASES[top]()
         build(folder, top, cells, core, placer)
     print(f"case {top}: {len(cells)} cells")
 
