@@ -200,7 +200,7 @@ Scan
 
 Full scan has eight chains of ASAP7 scan flops, stitched by location after placement. Chains 0 to 6 hold every ``clk`` register and chain 7 every ``cfg_clk`` register, so no chain crosses clocks and no lockup latch is needed. The scan flops have only an inverted output, so the polarity of a chain depends on its length and buffering.
 
-.. list-table:: Chains (the flow's chain record of the signed-off block, confirmed on its routed database by ``make check-scan``)
+.. list-table:: Chains (the chain record of the release 1.1 database, which the patch renewed, compared with the routed database by ``make check-scan``)
    :header-rows: 1
 
    * - chain
@@ -235,13 +235,13 @@ Full scan has eight chains of ASAP7 scan flops, stitched by location after place
      - 94.860
    * - 4
      - ``clk``
-     - 1107
+     - 1109
      - inverting
      - 105.324
      - 107.340
    * - 5
      - ``clk``
-     - 1107
+     - 1115
      - inverting
      - 117.756
      - 119.772

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 940a2e4 (tag ``v1.0``). Later commits add run records and the README only, and change no file that a stage, a view or a check reads.
+Release 1.0 is commit 940a2e4. Later commits add run records and the README only, and change no file that a stage, a view or a check reads.
 
 Release bars
 ------------
