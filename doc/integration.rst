@@ -279,3 +279,32 @@ The views do not carry the following:
 * antenna figures in the LEF, so the texture unit's antenna check does not see the gates behind the block's pins.
 
 Some figures are estimates. The SRAM's Liberty view is typical only, so the SDC derates its arcs by 1.4 at SS and by 0.85 early and 1.1 late at FF (see :doc:`plan`, Budgets). No input reaches an SRAM pin and no output leaves one without a register in between, so no arc of the models passes through an SRAM. The SRAM paths inside the block, the timing figures that involve them, and the power and IR drop figures, which take 3 mW for each SRAM, are estimates.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the clamp flags to the result, for the frame interpolator that consumes the vectors. It was made as a functional ECO on the routed release 1.0, so the block that the texture unit has placed keeps its outline, pins, bumps and floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``result_data[44]``, ``result_data[45]``
+     - reserved, 0
+     - ``clamped_x`` and ``clamped_y`` (see :doc:`interface`, Result), from a register like every other result bit
+   * - ``ID`` register
+     - 0x4F4D0001
+     - 0x4F4D0002
+   * - Liberty models
+     - no arc on ``result_data[44]`` and ``[45]``
+     - a clock-to-output arc on each, and small changes to other arcs and pin capacitances where rerouted wires moved
+   * - SDC views
+     - clock references from the release 1.0 trees
+     - the same commands, with references that moved by at most 0.4 ps
+   * - LEF, pin table, pin order, outline, bumps
+     - as placed in the texture unit
+     - unchanged, byte for byte
+
+Results of release 1.0 had 0 in bits 47:44, so a consumer that ignored those bits reads release 1.1's results unchanged. The texture unit needs the new Liberty models to time the two new outputs, and the new SDC views if it reads the block's port budgets from them. The LEF, the GDS's pins and every placement rule above are those of release 1.0.

@@ -1,6 +1,6 @@
 # Osoyoos-ME release 1.1: a functional ECO on the routed release 1.0
 
-.PHONY: release-1.0 eco-patch eco-route eco-timing eco-finish eco-views eco-views-commit eco-pictures
+.PHONY: release-1.0 eco-patch eco-route eco-timing eco-finish eco-views eco-views-commit eco-pictures eco-report
 
 ECO_DIR := build/eco
 ECO_THREADS := 8
@@ -109,6 +109,13 @@ eco-views: $(ECO_VIEW_FILES)
 eco-views-commit: $(ECO_VIEW_FILES)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
+
+# Timing of the patch's own paths, for the run record
+$(ECO_DIR)/patch_timing_%.rpt: eco/report_patch.tcl $(ECO_DIR)/6_final.odb
+	BUILD_DIR=$(ECO_DIR) PATCH_MODE=$* $(ECO_TCL) eco/report_patch.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	grep -v '^\[' $@.log > $@
+
+eco-report: $(ECO_DIR)/patch_timing_func.rpt $(ECO_DIR)/patch_timing_shift.rpt
 
 # Pictures of the released block for runs/ (Qt off screen, then ImageMagick)
 $(ECO_DIR)/6_final.png: flow/layout_png.tcl $(ECO_DIR)/6_final.odb

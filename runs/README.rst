@@ -136,9 +136,29 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0 (worst slew 262 ps)
      - 53,101
      - 7,713 of cells, core 23,083
+   * - release 1.1: functional ECO on the routed release 1.0, working build (``eco_clamp.rst``)
+     - files of ab1a4ac, one comment aside
+     - patch, route, timing ECO, GDS, views, sign-off
+     - +5.6
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 53,159
+     - 66 cells added, 8 removed
+   * - release 1.1: clean ``make signoff`` with the locked limits beside the clone (``eco_clamp.rst``)
+     - ab1a4ac
+     - release 1.0 from 940a2e4, patch, route, timing ECO, GDS, views, sign-off
+     - +5.6
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 53,159
+     - 7,721 of cells, 66 added, 8 removed
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 
-The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault known to need an RTL change. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The only one so far is commit 4905439, for cases 8 and 10 of the second design review.
+The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault known to need an RTL change. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first was commit 4905439, for cases 8 and 10 of the second design review. The second, commit 33397af, added the clamp flags for the frame interpolator, and was made on the routed release 1.0 as a functional ECO (``eco_clamp.rst``).
 
-``layout.png`` is the routed block of the clean rebuild (``signoff_run4.rst``), drawn by ``make layout-png`` (``flow/layout_png.tcl``) and reduced, with the SRAM names, by ``make runs/layout.png``.
+``layout.png`` is the routed block of release 1.1, drawn by ``flow/layout_png.tcl`` and reduced, with the SRAM names, by ``make runs/layout.png``. ``patch.png`` rings the cells that the patch added (``make runs/patch.png``).
