@@ -57,7 +57,6 @@ synth-units: $(BUILD_DIR)/1_synth_units.stat
 -include flow/physical.mk
 -include flow/power.mk
 -include flow/backend.mk
--include eco/eco.mk
 
 place: $(BUILD_DIR)/4_place.odb
 

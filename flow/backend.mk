@@ -18,14 +18,14 @@ BACKEND_SETTINGS = TOP=$(TOP) SRAM=$(SRAM) DONT_USE='$(DONT_USE)' \
 	OPENROAD_VERSION='$(shell $(OPENROAD) -version 2>/dev/null)'
 BACKEND_TIMING = flow/corners.tcl $(LIBS_SLOW) $(LIBS_FAST_UNIQUE) $(SRAM_LIB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
 
-# Logged step, as for the physical stages, in the build folder or the one given third
+# Logged step, as for the physical stages
 define backend_step
 	@echo "$(1): running"
-	@/usr/bin/time -f '%e s, peak %M kB' -o $(or $(3),$(BUILD_DIR))/$(1).time env $(2) > $(or $(3),$(BUILD_DIR))/$(1).log 2>&1; \
+	@/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/$(1).time env $(2) > $(BUILD_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -h '^\(cts\|route\|eco\|patch\|finish\|stream\|views\):' $(or $(3),$(BUILD_DIR))/$(1).log; \
-	echo "$(1): $$(tail -n 1 $(or $(3),$(BUILD_DIR))/$(1).time), exit $$status"; \
-	if [ $$status -ne 0 ]; then tail -n 30 $(or $(3),$(BUILD_DIR))/$(1).log; exit $$status; fi
+	grep -h '^\(cts\|route\|eco\|finish\|stream\|views\):' $(BUILD_DIR)/$(1).log; \
+	echo "$(1): $$(tail -n 1 $(BUILD_DIR)/$(1).time), exit $$status"; \
+	if [ $$status -ne 0 ]; then tail -n 30 $(BUILD_DIR)/$(1).log; exit $$status; fi
 endef
 
 # Clock trees and post-tree repair
@@ -57,10 +57,9 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco.hash
 eco: $(BUILD_DIR)/6_eco.odb
 
 # Final database, DEF, netlist and GDS
-FINAL_FILES = $(addprefix $(BUILD_DIR)/6_final,.odb .def .v .gds .chains)
+FINAL_FILES = $(addprefix $(BUILD_DIR)/6_final,.odb .def .v .gds)
 
-$(BUILD_DIR)/6_final.hash: flow/finish.tcl flow/stream.py $(SC_GDS) $(BUILD_DIR)/6_eco.odb \
-		$(BUILD_DIR)/4_place.chains FORCE
+$(BUILD_DIR)/6_final.hash: flow/finish.tcl flow/stream.py $(SC_GDS) $(BUILD_DIR)/6_eco.odb FORCE
 	$(call input_hash,$(BACKEND_SETTINGS) KLAYOUT_VERSION='$(shell $(KLAYOUT) -v 2>/dev/null)')
 
 $(FINAL_FILES) &: $(BUILD_DIR)/6_final.hash
@@ -139,3 +138,17 @@ check-views-selftest: $(LIBS_SLOW) $(LIBS_FAST_UNIQUE)
 		echo "check-views-selftest: FAIL, the check failed for another reason"; exit 1; fi
 	@grep -m 1 '^check-views: FAIL' $(CHECK_VIEWS_WORK)/selftest.log
 	@echo "check-views-selftest: PASS, failed on the LEF without fill_valid as it should"
+
+# Sign-off
+# Both the sign-off run and the project's own checks always run, and the target fails
+# if either does.
+signoff: $(FINAL_FILES) $(VIEW_FILES)
+	@status=0; \
+	/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/8_signoff.time \
+		$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_RUN_OUT) $(SIGNOFF_FLAGS) || status=$$?; \
+	echo "8_signoff: $$(tail -n 1 $(BUILD_DIR)/8_signoff.time)"; \
+	/usr/bin/time -f '%e s, peak %M kB' -o $(BUILD_DIR)/8_checks.time \
+		$(MAKE) --no-print-directory check-reset check-scan check-util check-fanout check-stages \
+		CHECK_ODB=$(BUILD_DIR)/6_final.odb STAGES_OPTIONS=--propagated || status=$$?; \
+	echo "8_checks: $$(tail -n 1 $(BUILD_DIR)/8_checks.time)"; \
+	exit $$status

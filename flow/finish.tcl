@@ -26,14 +26,6 @@ puts [format "finish: rows %.1f%% occupied" [expr {100.0 * $cell_area / $row_are
 write_db $build/6_final.odb
 write_def $build/6_final.def
 
-# Chain record: placement's, or a patch's renewed one, as no later stage restitches chains
-set chains $build/4_place.chains
-if {[info exists ::env(CHAIN_RECORD)]} {
-    set chains $::env(CHAIN_RECORD)
-}
-file copy -force $chains $build/6_final.chains
-file mtime $build/6_final.chains [clock seconds]
-
 # Netlist without physical-only cells
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

@@ -52,7 +52,7 @@ $(BUILD_DIR)/4_place.hash: flow/scan_swap.py flow/place.tcl flow/clone.py flow/s
 		$(VIEWS) $(TIMING_INPUTS) $(BUILD_DIR)/3_pdn.odb FORCE
 	$(call input_hash,$(PHYSICAL_SETTINGS) CLONE_FANOUT=$(CLONE_FANOUT))
 
-$(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.chains &: $(BUILD_DIR)/4_place.hash
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.hash
 	$(call logged,4_1_scan_swap,$(OPENROAD_PY) flow/scan_swap.py)
 	$(call logged,4_2_global_place,$(OPENROAD_TCL) flow/place.tcl)
 	$(call logged,4_3_clone,$(OPENROAD_PY) flow/clone.py)
@@ -96,3 +96,8 @@ $(BUILD_DIR)/6_final.png: flow/layout_png.tcl $(BUILD_DIR)/6_final.odb
 	$(call logged,6_picture,QT_QPA_PLATFORM=offscreen $(OPENROAD_TCL) flow/layout_png.tcl)
 
 layout-png: $(BUILD_DIR)/6_final.png
+
+# Small copy of the picture for runs/ (ImageMagick)
+runs/layout.png: $(BUILD_DIR)/6_final.png
+	convert $< -font DejaVu-Sans-Bold -pointsize 28 -fill white -stroke black -strokewidth 1 \
+		-draw "$$(cat $(BUILD_DIR)/6_final.labels)" -resize 640x -colors 64 $@

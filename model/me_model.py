@@ -15,9 +15,6 @@ FRACTIONAL_ROWS = 10
 # Valid candidate positions in quarter pixels, on each axis
 POSITION_MAX = 4 * (WINDOW_SIZE - BLOCK_SIZE)
 
-# Step 1 center range in pixels, on each axis
-CENTER_MIN, CENTER_MAX = 8, 48
-
 # Rank of offset (kx, ky) in RANK_5X5[ky + 2][kx + 2]
 RANK_5X5 = (
     (21, 13, 9, 14, 22),
@@ -95,17 +92,8 @@ def step_center(step, block, pred_x, pred_y, winner):
     """Center of a step in quarter pixels, from the previous step's winner."""
     if step == 0:
         bx, by = block_origin(block)
-        return (4 * _clamp(bx + pred_x, CENTER_MIN, CENTER_MAX),
-                4 * _clamp(by + pred_y, CENTER_MIN, CENTER_MAX))
+        return (4 * _clamp(bx + pred_x, 8, 48), 4 * _clamp(by + pred_y, 8, 48))
     return winner
-
-
-def clamp_flags(block, pred_x, pred_y):
-    """clamped_x and clamped_y: 1 on an axis where the clamp moves the step 1 center."""
-    _check_search_arguments(block, pred_x, pred_y)
-    bx, by = block_origin(block)
-    return tuple(int(not CENTER_MIN <= origin + pred <= CENTER_MAX)
-                 for origin, pred in ((bx, pred_x), (by, pred_y)))
 
 
 def valid_coordinate(q):
@@ -370,14 +358,12 @@ def decode_instruction(word):
     }
 
 
-def encode_result(mv_x, mv_y, sad, tag, block, clamped_x=0, clamped_y=0):
+def encode_result(mv_x, mv_y, sad, tag, block):
     return (_signed_field(mv_x, 9, "mv_x")
             | _signed_field(mv_y, 9, "mv_y") << 9
             | _unsigned_field(sad, 14, "sad") << 18
             | _unsigned_field(tag, 8, "tag") << 32
-            | _unsigned_field(block, 4, "block") << 40
-            | _unsigned_field(int(clamped_x), 1, "clamped_x") << 44
-            | _unsigned_field(int(clamped_y), 1, "clamped_y") << 45)
+            | _unsigned_field(block, 4, "block") << 40)
 
 
 def decode_result(word):
@@ -387,19 +373,16 @@ def decode_result(word):
         "sad": (word >> 18) & 0x3FFF,
         "tag": (word >> 32) & 0xFF,
         "block": (word >> 40) & 0xF,
-        "clamped_x": (word >> 44) & 1,
-        "clamped_y": (word >> 45) & 1,
-        "reserved": (word >> 46) & 0x3,
+        "reserved": (word >> 44) & 0xF,
     }
 
 
 def expected_result(window, ref, instruction):
     """Result word for an instruction word, searched on the given window and reference."""
     fields = decode_instruction(instruction)
-    block, pred_x, pred_y = fields["block"], fields["pred_x"], fields["pred_y"]
-    mv_x, mv_y, sad = search_block(window, ref, block, pred_x, pred_y)
-    return encode_result(mv_x, mv_y, sad, fields["tag"], block,
-                         *clamp_flags(block, pred_x, pred_y))
+    mv_x, mv_y, sad = search_block(window, ref, fields["block"], fields["pred_x"],
+                                   fields["pred_y"])
+    return encode_result(mv_x, mv_y, sad, fields["tag"], fields["block"])
 
 
 # Fill beats

@@ -493,85 +493,14 @@ def test_result_word():
     word = model.encode_result(-159, 37, 16320, 0xC3, 15)
     assert word == (-159 & 0x1FF) | 37 << 9 | 16320 << 18 | 0xC3 << 32 | 15 << 40
     assert model.decode_result(word) == {
-        "mv_x": -159, "mv_y": 37, "sad": 16320, "tag": 0xC3, "block": 15,
-        "clamped_x": 0, "clamped_y": 0, "reserved": 0}
-
-
-@pytest.mark.parametrize("clamped_x,clamped_y", [(0, 0), (1, 0), (0, 1), (1, 1)])
-def test_result_word_flags(clamped_x, clamped_y):
-    plain = model.encode_result(12, -7, 300, 0x5A, 6)
-    word = model.encode_result(12, -7, 300, 0x5A, 6, clamped_x, clamped_y)
-    assert word == plain | clamped_x << 44 | clamped_y << 45
-    assert word < 1 << 46
-    fields = model.decode_result(word)
-    assert (fields["clamped_x"], fields["clamped_y"], fields["reserved"]) == (clamped_x, clamped_y, 0)
-    with pytest.raises(ValueError):
-        model.encode_result(12, -7, 300, 0x5A, 6, 2, 0)
+        "mv_x": -159, "mv_y": 37, "sad": 16320, "tag": 0xC3, "block": 15, "reserved": 0}
 
 
 def test_expected_result_word():
     window = gradient_window()
     ref = [[i + j for i in range(8)] for j in range(8)]
     word = model.expected_result(window, ref, model.encode_instruction(0, -32, -32, 0, 9))
-    assert word == model.encode_result(-64, -64, 0, 9, 0, clamped_x=1, clamped_y=1)
-    word = model.expected_result(window, ref, model.encode_instruction(5, 0, 0, 1, 9))
-    assert model.decode_result(word)["clamped_x"] == model.decode_result(word)["clamped_y"] == 0
-
-
-# Clamp flags
-
-# (block, pred_x, pred_y), b + pred on each axis, flags
-CLAMP_CASES = [
-    ((0, -8, 0), (8, 16), (0, 0)),
-    ((0, -9, 0), (7, 16), (1, 0)),
-    ((3, 8, 0), (48, 16), (0, 0)),
-    ((3, 9, 0), (49, 16), (1, 0)),
-    ((0, 0, -8), (16, 8), (0, 0)),
-    ((0, 0, -9), (16, 7), (0, 1)),
-    ((12, 0, 8), (16, 48), (0, 0)),
-    ((12, 0, 9), (16, 49), (0, 1)),
-    ((0, -9, -9), (7, 7), (1, 1)),
-    ((15, 9, 9), (49, 49), (1, 1)),
-    ((3, 9, -9), (49, 7), (1, 1)),
-    ((12, -9, 9), (7, 49), (1, 1)),
-    ((0, -8, -8), (8, 8), (0, 0)),
-    ((15, 8, 8), (48, 48), (0, 0)),
-    ((5, 0, 0), (24, 24), (0, 0)),
-    ((0, -32, 31), (-16, 47), (1, 0)),
-    ((15, -5, 31), (35, 71), (0, 1)),
-    ((3, 31, -32), (71, -16), (1, 1)),
-]
-
-
-@pytest.mark.parametrize("instruction,position,flags", CLAMP_CASES)
-def test_clamp_flags(instruction, position, flags):
-    block, pred_x, pred_y = instruction
-    bx, by = model.block_origin(block)
-    assert (bx + pred_x, by + pred_y) == position
-    assert model.clamp_flags(block, pred_x, pred_y) == flags
-
-
-def test_clamp_flags_follow_first_center():
-    counts = {}
-    for block in range(16):
-        bx, by = model.block_origin(block)
-        for pred_x in range(-32, 32):
-            for pred_y in range(-32, 32):
-                cx, cy = model.step_center(0, block, pred_x, pred_y, None)
-                moved = (int(cx != 4 * (bx + pred_x)), int(cy != 4 * (by + pred_y)))
-                flags = model.clamp_flags(block, pred_x, pred_y)
-                assert flags == moved, (block, pred_x, pred_y)
-                counts[flags] = counts.get(flags, 0) + 1
-    assert sorted(counts) == [(0, 0), (0, 1), (1, 0), (1, 1)]
-
-
-def test_clamp_flags_ignore_window():
-    rng = random.Random(51)
-    for (block, pred_x, pred_y), _, (clamped_x, clamped_y) in CLAMP_CASES:
-        instruction = model.encode_instruction(block, pred_x, pred_y, 0, 77)
-        for _ in range(2):
-            word = model.expected_result(random_window(rng), random_ref(rng), instruction)
-            assert word >> 44 == clamped_x | clamped_y << 1
+    assert word == model.encode_result(-64, -64, 0, 9, 0)
 
 
 def test_window_beats():

@@ -30,7 +30,7 @@ module me_regs (
     input  logic        snap_reset_mark
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h4F4D_0002;
+    localparam logic [31:0] ID_VALUE = 32'h4F4D_0001;
 
     localparam logic [5:0] ADDR_ID = 6'h00;
     localparam logic [5:0] ADDR_CONTROL = 6'h01;

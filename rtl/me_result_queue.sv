@@ -11,7 +11,6 @@ module me_result_queue (
     input  logic        reserve,
     output logic        reserve_ready,
     output logic [1:0]  reserve_id,
-    input  logic [1:0]  reserve_clamped,
 
     input  logic        write_valid,
     input  logic [1:0]  write_id,
@@ -25,7 +24,6 @@ module me_result_queue (
 );
 
     logic [43:0] position [4];
-    logic [1:0]  clamped [4];
     logic [3:0]  written;
     logic [1:0]  drain_ptr;
     logic [2:0]  reserved;
@@ -58,12 +56,6 @@ module me_result_queue (
             position[write_id] <= write_data;
     end
 
-    // clamp flags, known at issue
-    always_ff @(posedge clk) begin
-        if (reserve)
-            clamped[reserve_id] <= reserve_clamped;
-    end
-
     for (genvar i = 0; i < 4; i++) begin : g_written
         always_ff @(posedge clk) begin
             if (rst)
@@ -77,7 +69,6 @@ module me_result_queue (
 
     // output register
     logic [43:0] out_data;
-    logic [1:0]  out_clamped;
 
     always_ff @(posedge clk) begin
         if (rst_early || rst)
@@ -91,12 +82,7 @@ module me_result_queue (
             out_data <= position[drain_ptr];
     end
 
-    always_ff @(posedge clk) begin
-        if (pop)
-            out_clamped <= clamped[drain_ptr];
-    end
-
-    assign result_data = {2'd0, out_clamped, out_data};
+    assign result_data = {4'd0, out_data};
 
     // stalled cycles, counted one cycle late
     always_ff @(posedge clk) begin

@@ -20,8 +20,6 @@ module me_search #(
   input  logic          issue_buffer,
   input  logic [1:0]    issue_entry,
   input  logic [1:0]    issue_id,
-  output logic          issue_clamped_x,
-  output logic          issue_clamped_y,
 
   input  logic [1535:0] ref_data,
   output logic          ref_release,
@@ -96,8 +94,6 @@ module me_search #(
     .issue_buffer   (issue_buffer),
     .issue_entry    (issue_entry),
     .issue_id       (issue_id),
-    .issue_clamped_x(issue_clamped_x),
-    .issue_clamped_y(issue_clamped_y),
     .step_done      (step_done),
     .step_slot      (step_slot),
     .step_center_x  (step_center_x),

@@ -20,8 +20,6 @@ module me_sequencer #(
   input  logic            issue_buffer,
   input  logic [1:0]      issue_entry,
   input  logic [1:0]      issue_id,
-  output logic            issue_clamped_x,
-  output logic            issue_clamped_y,
 
   input  logic            step_done,
   input  logic            step_slot,
@@ -164,10 +162,6 @@ module me_sequencer #(
       start_py = start_y[5:0];
     end
   end
-
-  // clamp flags for the result
-  assign issue_clamped_x = start_x < 8'sd8 || start_x > 8'sd48;
-  assign issue_clamped_y = start_y < 8'sd8 || start_y > 8'sd48;
 
   // A slot takes a new search at the edge that loads its last read, so the new search
   // can read in the next cycle.

@@ -188,8 +188,6 @@ module osoyoos_me #(
 
     // search engine
     logic        search_done;
-    logic        issue_clamped_x;
-    logic        issue_clamped_y;
     logic [1:0]  search_id;
     logic [47:0] search_result;
     logic        busy;
@@ -212,8 +210,6 @@ module osoyoos_me #(
         .issue_buffer      (issue_buffer),
         .issue_entry       (issue_entry),
         .issue_id          (issue_id),
-        .issue_clamped_x   (issue_clamped_x),
-        .issue_clamped_y   (issue_clamped_y),
         .ref_data          (ref_data),
         .ref_release       (ref_release),
         .ref_release_entry (ref_release_entry),
@@ -242,7 +238,6 @@ module osoyoos_me #(
         .reserve      (reserve),
         .reserve_ready(reserve_ready),
         .reserve_id   (reserve_id),
-        .reserve_clamped({issue_clamped_y, issue_clamped_x}),
         .write_valid  (search_done),
         .write_id     (search_id),
         .write_data   (search_result[43:0]),

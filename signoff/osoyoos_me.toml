@@ -4,23 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/eco/6_final.odb"
-gds = "build/eco/6_final.gds"
-
-# Release 1.1 is a functional ECO on the routed release 1.0, which must stay as it was
-# outside the patch.
-[frozen]
-start = "build/release-1.0/src/build/flow/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The ten flag registers are new sinks of the clk tree, and the eight cells are the part
-# of the old CSR read data logic for the ID bits that nothing reads any more.
-except = ["u_result_queue.clamped[0][0]_reg", "u_result_queue.clamped[0][1]_reg",
-    "u_result_queue.clamped[1][0]_reg", "u_result_queue.clamped[1][1]_reg",
-    "u_result_queue.clamped[2][0]_reg", "u_result_queue.clamped[2][1]_reg",
-    "u_result_queue.clamped[3][0]_reg", "u_result_queue.clamped[3][1]_reg",
-    "u_result_queue.result_data[44]_reg", "u_result_queue.result_data[45]_reg", "_64643_",
-    "_64646_", "_64647_", "_64648_", "_64649_", "_64653_", "_64655_", "_64656_"]
-reason = "release 1.0 is placed and timed in the texture unit, so the clamp flags are patched into its routed database; the patch adds the flag registers to the clock tree and removes the dead logic of the old ID bits"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -70,7 +55,7 @@ reason = "the holding registers change only while the register port waits for an
 # Unused port bits
 [[allow]]
 what = "constant_output"
-names = ["result_data[46]", "result_data[47]"]
+names = ["result_data[44]", "result_data[45]", "result_data[46]", "result_data[47]"]
 reason = "reserved result bits, defined as 0"
 
 [[allow]]
@@ -89,28 +74,28 @@ names = ["instr_data[25]", "instr_data[26]", "instr_data[27]", "instr_data[28]",
 reason = "reserved instruction bits, which the texture cache sends as 0 and the block ignores"
 
 # Hand-off views
-# make eco-views writes them from build/eco/6_final.odb and make eco-views-commit copies
-# the small ones to views/. The GDS, netlist and SPEF are built only.
+# make views writes them from build/flow/6_final.odb and make views-commit copies the
+# small ones to views/. The GDS, netlist and SPEF are built only.
 [[rebuilt]]
 committed = "views/osoyoos_me.lef"
-built = "build/eco/views/osoyoos_me.lef"
+built = "build/flow/views/osoyoos_me.lef"
 
 [[rebuilt]]
 committed = "views/osoyoos_me_slow.lib"
-built = "build/eco/views/osoyoos_me_slow.lib"
+built = "build/flow/views/osoyoos_me_slow.lib"
 
 [[rebuilt]]
 committed = "views/osoyoos_me_fast.lib"
-built = "build/eco/views/osoyoos_me_fast.lib"
+built = "build/flow/views/osoyoos_me_fast.lib"
 
 [[rebuilt]]
 committed = "views/osoyoos_me_func.sdc"
-built = "build/eco/views/osoyoos_me_func.sdc"
+built = "build/flow/views/osoyoos_me_func.sdc"
 
 [[rebuilt]]
 committed = "views/osoyoos_me_shift.sdc"
-built = "build/eco/views/osoyoos_me_shift.sdc"
+built = "build/flow/views/osoyoos_me_shift.sdc"
 
 [[rebuilt]]
 committed = "views/osoyoos_me.pins"
-built = "build/eco/views/osoyoos_me.pins"
+built = "build/flow/views/osoyoos_me.pins"

@@ -12,7 +12,7 @@ module osoyoos_me_tb;
   localparam logic [7:0] ADDR_BEATS    = 8'h18;
   localparam logic [7:0] ADDR_STALLS   = 8'h1C;
   localparam logic [7:0] ADDR_STEP_GAP = 8'h20;
-  localparam logic [31:0] ID_VALUE = 32'h4F4D0002;
+  localparam logic [31:0] ID_VALUE = 32'h4F4D0001;
 
   localparam int FILL_DEPTH = 4096;
   localparam int INSTR_DEPTH = 512;
@@ -310,16 +310,9 @@ module osoyoos_me_tb;
 
   // Result receiver and checker
   function automatic string result_text(logic [47:0] value);
-    return $sformatf("mv (%0d, %0d) sad %0d tag %0d block %0d clamped x %b y %b reserved %h",
+    return $sformatf("mv (%0d, %0d) sad %0d tag %0d block %0d reserved %h",
                      $signed(value[8:0]), $signed(value[17:9]), value[31:18], value[39:32], value[43:40],
-                     value[44], value[45], value[47:46]);
-  endfunction
-
-  // {clamped_y, clamped_x} that an instruction word should give
-  function automatic logic [1:0] clamp_flags(logic [47:0] instruction);
-    int x = 16 + 8 * int'(instruction[1:0]) + int'($signed(instruction[9:4]));
-    int y = 16 + 8 * int'(instruction[3:2]) + int'($signed(instruction[15:10]));
-    return {y < 8 || y > 48, x < 8 || x > 48};
+                     value[47:44]);
   endfunction
 
   // Final position on the window's edge, 0 or 224 quarter pixels on either axis
@@ -330,8 +323,6 @@ module osoyoos_me_tb;
   endfunction
 
   int edge_results = 0;
-  int clamped_x_results = 0;
-  int clamped_y_results = 0;
 
   always @(posedge clk) begin
     if (result_valid && result_ready) begin
@@ -340,13 +331,8 @@ module osoyoos_me_tb;
       else if (result_data != result_mem[result_next + 1])
         fail($sformatf("result %0d differs from the model: got %s, model %s", result_next,
                        result_text(result_data), result_text(result_mem[result_next + 1])));
-      else if (result_data[45:44] != clamp_flags(instr_mem[result_next + 1][47:0]))
-        fail($sformatf("result %0d has clamp flags %b for instruction %h", result_next, result_data[45:44],
-                       instr_mem[result_next + 1][47:0]));
       result_cycle[result_next] = cycle;
       edge_results += int'(on_window_edge(result_data));
-      clamped_x_results += int'(result_data[44]);
-      clamped_y_results += int'(result_data[45]);
       result_next++;
       results_checked++;
       results_total++;
@@ -379,7 +365,7 @@ module osoyoos_me_tb;
           else fail("bench changed a stalled fill beat");
         assert (!rst_n || !instr_stalled || (instr_valid && instr_data == instr_held))
           else fail("bench changed a stalled instruction");
-        assert (!result_valid || result_data[47:46] == 2'd0)
+        assert (!result_valid || result_data[47:44] == 4'd0)
           else fail($sformatf("reserved result bits set: %s", result_text(result_data)));
       end
 
@@ -641,8 +627,7 @@ module osoyoos_me_tb;
     expect_status(32'h0, "both buffers empty at the end");
     csr_read(ADDR_STEP_GAP, step_gap);
     $display("FIGURE step_gap %0d", step_gap);
-    $display("results checked: %0d, %0d of them on a window edge, %0d clamped in x, %0d in y", results_checked,
-             edge_results, clamped_x_results, clamped_y_results);
+    $display("results checked: %0d, %0d of them on a window edge", results_checked, edge_results);
     if (results_checked == 0) fail("no result checked");
     $display("BENCH PASS");
     $finish;

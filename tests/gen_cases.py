@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes the bench cases in tests/cases, with results from the search of the Osoyoos-ME plan
-(section Search), and port words and clamp flags from the reference model.
+(section Search) and port words from the reference model.
 
 Every file there is generated: edit this script and rerun it from the project's root with
     python3 tests/gen_cases.py
@@ -14,8 +14,7 @@ from collections import namedtuple
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.me_model import (clamp_flags, encode_instruction, encode_result, ref_beats,  # noqa: E402
-                            window_beats)
+from model.me_model import encode_instruction, encode_result, ref_beats, window_beats  # noqa: E402
 
 OUT = os.path.join(ROOT, "tests", "cases")
 
@@ -177,8 +176,7 @@ class Case:
                 mv_x, mv_y, sad = search_block(pixels, ref, block, pred_x, pred_y)
                 word = encode_instruction(block, pred_x, pred_y, last, tag)
                 instr_lines.append("%016x" % (number << 48 | word))
-                flags = clamp_flags(block, pred_x, pred_y)
-                result_lines.append("%012x" % encode_result(mv_x, mv_y, sad, tag, block, *flags))
+                result_lines.append("%012x" % encode_result(mv_x, mv_y, sad, tag, block))
                 refs.append((number, ref_beats(ref)))
 
         beats = [window_beats(pixels) for pixels, _ in self.windows]
@@ -402,22 +400,6 @@ def case_window_edge():
             instructions.append(instruction)
             edge_steps += sum(on_edge(step.qx, step.qy) for step in steps[1:])
             lures += sum(step.lures > 0 for step in steps[1:])
-        case.add(pixels, instructions)
-
-    # b + pred at 7, 8, 48 and 49 on one axis or both, with the flags that each gives. Each
-    # instruction is sent twice in a row, and the two slots usually take one each.
-    rng = random.Random(317)
-    clamp_instructions = [
-        (0, -9, 0), (0, -8, 0), (3, 9, 0), (3, 8, 0), (0, 0, -9), (0, 0, -8),
-        (12, 0, 9), (12, 0, 8), (0, -9, -9), (15, 9, 9), (3, 9, -9), (12, -9, 9),
-        (4, -9, -16), (7, 8, 25), (6, 17, -16), (9, -16, 17), (0, -8, -8), (15, 8, 8)]
-    for start in range(0, len(clamp_instructions), 6):
-        pixels = texture(rng, scale=rng.choice([4, 8]), noise=rng.randint(0, 6))
-        instructions = []
-        for block, pred_x, pred_y in clamp_instructions[start:start + 6]:
-            for _ in range(2):
-                ref = near_match(rng, pixels, block, pred_x, pred_y)
-                instructions.append((block, pred_x, pred_y, ref))
         case.add(pixels, instructions)
     print("%-16s %d winners of steps 2 to 4 on an edge, %d steps where an excluded candidate scored lower"
           % (case.name, edge_steps, lures))

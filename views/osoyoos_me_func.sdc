@@ -7,8 +7,8 @@
 # The block counts its port budgets from the clock arrival at the register nearest the mean.
 # Here they count from the clock port, with that register's arrival added for inputs and taken
 # off for outputs, late at SS for -max and early at FF for -min:
-#   clk      u_search.stage7_excluded[4]_reg/CLK, 356.64 ps at SS, 189.26 ps at FF
-#   cfg_clk  u_cfg_rst_sync.sync_stage1_reg/CLK, 93.46 ps at SS, 45.77 ps at FF
+#   clk      u_search.stage7_excluded[4]_reg/CLK, 356.70 ps at SS, 189.30 ps at FF
+#   cfg_clk  u_cfg_rst_sync.sync_stage1_reg/CLK, 93.15 ps at SS, 45.61 ps at FF
 # So setup at SS and hold at FF come out as with the block's own SDC, and the other two checks
 # at the ports are off by the difference of the corners' latencies.
 #
@@ -50,35 +50,35 @@ set_timing_derate -cell_delay -late 1.4 [get_lib_cells {fakeram7_64x256/fakeram7
 # Port budgets against the mean register clock arrival
 
 # North ports on clk
-set_input_delay -clock clk -max 736.64 [get_ports {fill_data[*] fill_ref fill_valid instr_data[*] instr_valid result_ready}]
-set_input_delay -clock clk -min 189.26 [get_ports {fill_data[*] fill_ref fill_valid instr_data[*] instr_valid result_ready}]
-set_output_delay -clock clk -max -16.64 [get_ports {fill_ready instr_ready result_data[*] result_valid}]
-set_output_delay -clock clk -min -189.26 [get_ports {fill_ready instr_ready result_data[*] result_valid}]
+set_input_delay -clock clk -max 736.70 [get_ports {fill_data[*] fill_ref fill_valid instr_data[*] instr_valid result_ready}]
+set_input_delay -clock clk -min 189.30 [get_ports {fill_data[*] fill_ref fill_valid instr_data[*] instr_valid result_ready}]
+set_output_delay -clock clk -max -16.70 [get_ports {fill_ready instr_ready result_data[*] result_valid}]
+set_output_delay -clock clk -min -189.30 [get_ports {fill_ready instr_ready result_data[*] result_valid}]
 
 # Register port on cfg_clk
-set_input_delay -clock cfg_clk -max 1693.46 [get_ports {csr_addr[*] csr_req csr_wdata[*] csr_we}]
-set_input_delay -clock cfg_clk -min 45.77 [get_ports {csr_addr[*] csr_req csr_wdata[*] csr_we}]
-set_output_delay -clock cfg_clk -max 1506.54 [get_ports {csr_ack csr_rdata[*]}]
-set_output_delay -clock cfg_clk -min -45.77 [get_ports {csr_ack csr_rdata[*]}]
+set_input_delay -clock cfg_clk -max 1693.15 [get_ports {csr_addr[*] csr_req csr_wdata[*] csr_we}]
+set_input_delay -clock cfg_clk -min 45.61 [get_ports {csr_addr[*] csr_req csr_wdata[*] csr_we}]
+set_output_delay -clock cfg_clk -max 1506.85 [get_ports {csr_ack csr_rdata[*]}]
+set_output_delay -clock cfg_clk -min -45.61 [get_ports {csr_ack csr_rdata[*]}]
 
 # Scan ports at 40% of their chain's clock
 # Chains 0 to 6 and scan_en belong to clk, chain 7 to cfg_clk.
-set_input_delay -clock clk -max 693.32 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 189.26 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max -19.96 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -189.26 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock cfg_clk -max 1693.46 [get_ports {scan_in[7]}]
-set_input_delay -clock cfg_clk -min 45.77 [get_ports {scan_in[7]}]
-set_output_delay -clock cfg_clk -max 1506.54 [get_ports {scan_out[7]}]
-set_output_delay -clock cfg_clk -min -45.77 [get_ports {scan_out[7]}]
+set_input_delay -clock clk -max 693.38 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 189.30 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max -20.02 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -189.30 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock cfg_clk -max 1693.15 [get_ports {scan_in[7]}]
+set_input_delay -clock cfg_clk -min 45.61 [get_ports {scan_in[7]}]
+set_output_delay -clock cfg_clk -max 1506.85 [get_ports {scan_out[7]}]
+set_output_delay -clock cfg_clk -min -45.61 [get_ports {scan_out[7]}]
 
 # Reset pins
 # rst_n and cfg_rst_n are asynchronous. The zero input delay only gives each a start on
 # its own clock, and the crossing bound replaces the setup check it would make.
-set_input_delay -clock clk -max 356.64 [get_ports {rst_n}]
-set_input_delay -clock clk -min 189.26 [get_ports {rst_n}]
-set_input_delay -clock cfg_clk -max 93.46 [get_ports {cfg_rst_n}]
-set_input_delay -clock cfg_clk -min 45.77 [get_ports {cfg_rst_n}]
+set_input_delay -clock clk -max 356.70 [get_ports {rst_n}]
+set_input_delay -clock clk -min 189.30 [get_ports {rst_n}]
+set_input_delay -clock cfg_clk -max 93.15 [get_ports {cfg_rst_n}]
+set_input_delay -clock cfg_clk -min 45.61 [get_ports {cfg_rst_n}]
 
 # Bound on every crossing
 # Data and resets must settle at their first register within one period of clk, the

@@ -7,8 +7,8 @@
 # The block counts its port budgets from the clock arrival at the register nearest the mean.
 # Here they count from the clock port, with that register's arrival added for inputs and taken
 # off for outputs, late at SS for -max and early at FF for -min:
-#   clk      u_fill.skid_data[12]_reg/CLK, 356.82 ps at SS, 187.84 ps at FF
-#   cfg_clk  u_cfg_rst_sync.sync_stage1_reg/CLK, 93.46 ps at SS, 45.77 ps at FF
+#   clk      u_fill.skid_data[12]_reg/CLK, 356.79 ps at SS, 187.82 ps at FF
+#   cfg_clk  u_cfg_rst_sync.sync_stage1_reg/CLK, 93.15 ps at SS, 45.61 ps at FF
 # So setup at SS and hold at FF come out as with the block's own SDC, and the other two checks
 # at the ports are off by the difference of the corners' latencies.
 #
@@ -53,24 +53,24 @@ set_timing_derate -cell_delay -late 1.4 [get_lib_cells {fakeram7_64x256/fakeram7
 # Port budgets against the mean register clock arrival
 
 # Ports on clk
-set_input_delay -clock clk -max 3356.82 [get_ports {fill_data[*] fill_ref fill_valid instr_data[*] instr_valid result_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -min 187.84 [get_ports {fill_data[*] fill_ref fill_valid instr_data[*] instr_valid result_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 2643.18 [get_ports {fill_ready instr_ready result_data[*] result_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -min -187.84 [get_ports {fill_ready instr_ready result_data[*] result_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -max 3356.79 [get_ports {fill_data[*] fill_ref fill_valid instr_data[*] instr_valid result_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -min 187.82 [get_ports {fill_data[*] fill_ref fill_valid instr_data[*] instr_valid result_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -max 2643.21 [get_ports {fill_ready instr_ready result_data[*] result_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -min -187.82 [get_ports {fill_ready instr_ready result_data[*] result_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Ports on cfg_clk
-set_input_delay -clock cfg_clk -max 3093.46 [get_ports {csr_addr[*] csr_req csr_wdata[*] csr_we scan_in[7]}]
-set_input_delay -clock cfg_clk -min 45.77 [get_ports {csr_addr[*] csr_req csr_wdata[*] csr_we scan_in[7]}]
-set_output_delay -clock cfg_clk -max 2906.54 [get_ports {csr_ack csr_rdata[*] scan_out[7]}]
-set_output_delay -clock cfg_clk -min -45.77 [get_ports {csr_ack csr_rdata[*] scan_out[7]}]
+set_input_delay -clock cfg_clk -max 3093.15 [get_ports {csr_addr[*] csr_req csr_wdata[*] csr_we scan_in[7]}]
+set_input_delay -clock cfg_clk -min 45.61 [get_ports {csr_addr[*] csr_req csr_wdata[*] csr_we scan_in[7]}]
+set_output_delay -clock cfg_clk -max 2906.85 [get_ports {csr_ack csr_rdata[*] scan_out[7]}]
+set_output_delay -clock cfg_clk -min -45.61 [get_ports {csr_ack csr_rdata[*] scan_out[7]}]
 
 # Reset pins
 # rst_n and cfg_rst_n are asynchronous. The zero input delay only gives each a start on
 # its own clock, and the crossing bound replaces the setup check it would make.
-set_input_delay -clock clk -max 356.82 [get_ports {rst_n}]
-set_input_delay -clock clk -min 187.84 [get_ports {rst_n}]
-set_input_delay -clock cfg_clk -max 93.46 [get_ports {cfg_rst_n}]
-set_input_delay -clock cfg_clk -min 45.77 [get_ports {cfg_rst_n}]
+set_input_delay -clock clk -max 356.79 [get_ports {rst_n}]
+set_input_delay -clock clk -min 187.82 [get_ports {rst_n}]
+set_input_delay -clock cfg_clk -max 93.15 [get_ports {cfg_rst_n}]
+set_input_delay -clock cfg_clk -min 45.61 [get_ports {cfg_rst_n}]
 
 # Bound on every crossing
 # Data and resets must settle at their first register within one period of clk, the

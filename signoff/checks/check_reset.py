@@ -12,21 +12,23 @@ from checklib import ROOT, CheckError, finish, guard, need_file, need_tool, run,
 NAME = "check-reset"
 
 
-def default_sources():
-    with open(need_file(os.path.join(ROOT, "rtl", "files.f"))) as listing:
+def default_sources(copy):
+    with open(need_file(os.path.join(ROOT, copy, "rtl", "files.f"))) as listing:
         sources = [line.strip() for line in listing if line.strip() and not line.startswith("#")]
-    return sources + ["rtl/sram/fakeram7_64x256.v", "tb/models/ICGx1_ASAP7_75t_L.v"]
+    sources += ["rtl/sram/fakeram7_64x256.v", "tb/models/ICGx1_ASAP7_75t_L.v"]
+    return [os.path.normpath(os.path.join(copy, source)) for source in sources]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sources", nargs="*", help="design sources, by default the RTL")
     parser.add_argument("--work", default="reset")
+    parser.add_argument("--copy", default=".", help="project copy whose RTL is taken by default")
     options = parser.parse_args()
 
     iverilog = need_tool("iverilog")
     vvp = need_tool("vvp")
-    sources = options.sources or default_sources()
+    sources = options.sources or default_sources(options.copy)
     for source in sources:
         need_file(os.path.join(ROOT, source))
     bench = need_file(os.path.join(ROOT, "signoff", "checks", "reset_tb.sv"))

@@ -24,6 +24,7 @@ def options():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", nargs="?", default="build/flow/4_place.odb")
     parser.add_argument("--work", default="scan")
+    parser.add_argument("--record", help="the flow's chain record, by default beside the database")
     parser.add_argument("--trace", help=argparse.SUPPRESS)
     return parser.parse_args()
 
@@ -185,7 +186,7 @@ def read_record(path):
     """Rows of the flow's chain record, as the netlist trace gives them."""
     name = os.path.relpath(path, ROOT)
     if not os.path.isfile(path):
-        raise CheckError(f"no chain record {name} beside the database")
+        raise CheckError(f"no chain record {name}")
     with open(path) as text:
         lines = [line.split() for line in text.read().splitlines() if line.strip()]
     if not lines or lines[0] != RECORD_COLUMNS:
@@ -207,8 +208,7 @@ def polarity(inverting):
     return "inverting" if inverting else "non-inverting"
 
 
-def compare_record(odb_path, chains):
-    path = os.path.splitext(odb_path)[0] + ".chains"
+def compare_record(path, chains):
     name = os.path.relpath(path, ROOT)
     disagreements = []
     for index, (row, chain) in enumerate(zip(read_record(path), chains)):
@@ -277,7 +277,8 @@ def main():
               f"{unescaped(chain['first'])} to {unescaped(chain['last'])}")
     print(f"{sum(chain['length'] for chain in chains)} of {traced['scan_flops']} scan flops "
           f"on the chains, {traced['plain_flops']} flops without scan")
-    compare_record(odb_path, chains)
+    record = os.path.join(ROOT, args.record) if args.record else os.path.splitext(odb_path)[0] + ".chains"
+    compare_record(record, chains)
 
     with open(os.path.join(folder, "chains.svh"), "w") as out:
         lengths = ", ".join(f"16'd{chain['length']}" for chain in reversed(chains))

@@ -14,17 +14,22 @@ export CHECKS_DIR
 # The checks read the flow's database but never rebuild it, so a missing one fails the check.
 checks: check-reset check-scan check-util check-fanout check-stages
 
+# A copy of the project can stand in for its RTL, and the chain record is placement's,
+# since no later stage of the flow restitches the chains.
+CHECK_COPY ?= .
+CHECK_CHAINS ?= $(dir $(CHECK_ODB))4_place.chains
+
 check-reset:
-	$(CHECK_PYTHON) signoff/checks/check_reset.py
+	$(CHECK_PYTHON) signoff/checks/check_reset.py --copy $(CHECK_COPY)
 
 check-scan:
-	$(CHECK_PYTHON) signoff/checks/check_scan.py $(CHECK_ODB)
+	$(CHECK_PYTHON) signoff/checks/check_scan.py $(CHECK_ODB) --record $(CHECK_CHAINS)
 
 check-util:
 	$(CHECK_PYTHON) signoff/checks/check_util.py $(CHECK_ODB)
 
 # The functional patch against release 1.0, its base
-PATCH_BASE ?= build/release-1.0/src/build/flow/6_final.odb
+PATCH_BASE ?= build/flow/6_final.odb
 
 check-patch:
 	$(CHECK_PYTHON) signoff/checks/check_patch.py $(PATCH_BASE) $(CHECK_ODB)
