@@ -57,6 +57,7 @@ synth-units: $(BUILD_DIR)/1_synth_units.stat
 -include flow/physical.mk
 -include flow/power.mk
 -include flow/backend.mk
+-include eco/clamp_flags/eco.mk
 
 place: $(BUILD_DIR)/4_place.odb
 
@@ -79,6 +80,8 @@ ci:
 	$(call timed,test-model)
 	$(call timed,check-reset)
 	$(call timed,signoff-function)
+	$(call timed,clamp-test-model)
+	$(call timed,clamp-function)
 	$(call timed,place)
 	$(call timed,early)
 	$(call timed,checks-selftest)
@@ -86,4 +89,4 @@ ci:
 	$(call timed,check-floorplan-selftest)
 
 clean:
-	rm -rf $(BUILD_DIR) build/ci
+	rm -rf $(BUILD_DIR) build/ci build/clamp_flags

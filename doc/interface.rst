@@ -215,17 +215,17 @@ Result
      - the instruction's block
    * - [44]
      - ``clamped_x``
-     - 1 when the search could not be centered on the predictor in x
+     - 1 when the search could not be centered on the predictor in x (release 1.1, 0 in release 1.0)
    * - [45]
      - ``clamped_y``
-     - 1 when the search could not be centered on the predictor in y
+     - 1 when the search could not be centered on the predictor in y (release 1.1, 0 in release 1.0)
    * - [47:46]
      - reserved
      - 0
 
 Results leave in instruction order. The vector and SAD are exactly those of the reference model for the same window, reference block and instruction.
 
-The clamp flags tell the frame interpolator that consumes the vectors whether a vector refines its predictor. On each axis the first search step is centered on the block's position plus the integer predictor, b + pred in pixels, clamped to [8, 48] (see the search table in :doc:`plan`). The flag is 1 when b + pred lies outside [8, 48], so that the clamp moved the first center, and 0 otherwise. Such a vector is not a refinement of the predictor, and the interpolator treats it differently. For example, block 0 (b = 16) with pred_x = -8 gives b + pred = 8 and ``clamped_x`` = 0, while pred_x = -9 gives 7 and ``clamped_x`` = 1. Block 3 (b = 40) with pred_x = 8 gives 48 and 0, and pred_x = 9 gives 49 and 1. The flags depend on the instruction alone, never on the window or the search.
+Release 1.1 adds the clamp flags, and release 1.0 returns 0 in their bits. The clamp flags tell the frame interpolator that consumes the vectors whether a vector refines its predictor. On each axis the first search step is centered on the block's position plus the integer predictor, b + pred in pixels, clamped to [8, 48] (see the search table in :doc:`plan`). The flag is 1 when b + pred lies outside [8, 48], so that the clamp moved the first center, and 0 otherwise. Such a vector is not a refinement of the predictor, and the interpolator treats it differently. For example, block 0 (b = 16) with pred_x = -8 gives b + pred = 8 and ``clamped_x`` = 0, while pred_x = -9 gives 7 and ``clamped_x`` = 1. Block 3 (b = 40) with pred_x = 8 gives 48 and 0, and pred_x = 9 gives 49 and 1. The flags depend on the instruction alone, never on the window or the search.
 
 The time from a search's start to its result depends only on the traffic, never on the data. With the natural fill order, no result stall and the enable set, the block sustains at most 72 cycles per block. The longest turnaround between a search step's last window-row read and the first read of its next step is 15 cycles at most, and ``STEP_GAP`` reports the longest one seen.
 
@@ -246,7 +246,7 @@ Register port
      - ``ID``
      - R
      - 0x4F4D0002
-     - block identifier (0x4F4D) and revision (2)
+     - block identifier (0x4F4D) and revision (2 in release 1.1, 1 in release 1.0, which reads 0x4F4D0001)
    * - 0x04
      - ``CONTROL``
      - RW

@@ -64,7 +64,7 @@ Positions below are in pixels for steps 1 and 2 and in quarter pixels for steps 
 
 Here b is the block's position, pred the instruction's predictor and ws the winner of step s. Step 1 reaches 8 pixels either side of its center and 7 more for the block, so the clamp to [8, 48] keeps all of its candidates inside the window. Every later step is centered on the previous winner, even at the window's edge.
 
-When the clamp moves c1 on an axis (b + pred below 8 or above 48), the search is not centered on the predictor, and its vector is not a refinement of it. The frame interpolator that consumes the vectors treats such a vector differently, so the result carries one flag per axis, ``clamped_x`` and ``clamped_y``, set exactly when b + pred lies outside [8, 48] on that axis. The flags depend on the instruction alone. The sequencer computes them beside the clamp when it takes an instruction, and the result queue stores them with the instruction's reservation, so they never pass through the search pipeline.
+When the clamp moves c1 on an axis (b + pred below 8 or above 48), the search is not centered on the predictor, and its vector is not a refinement of it. The frame interpolator that consumes the vectors treats such a vector differently, so from release 1.1 the result carries one flag per axis, ``clamped_x`` and ``clamped_y``, set exactly when b + pred lies outside [8, 48] on that axis. The flags depend on the instruction alone. The sequencer computes them beside the clamp when it takes an instruction, and the result queue stores them with the instruction's reservation, so they never pass through the search pipeline.
 
 A candidate is valid when its position lies in [0, 56] pixels on each axis (0 to 224 in quarter pixels). It and every tap with a non-zero weight then lie inside the window. Only valid candidates take part in the argmin, and the others are excluded whatever their SAD. The center of steps 2 to 4 is a previous winner and always valid, so every step has a winner. For example, with a winner of step 2 at x = 0, step 3 tests x = 0 and +0.5 and excludes -0.5.
 
@@ -292,3 +292,32 @@ Scan
 Full scan uses ASAP7 scan flops, swapped in by an OpenDB script. They have only QN, so chains invert. There are eight chains stitched by location, seven on ``clk`` and one on ``cfg_clk``, so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage.
 
 Cells are LVT first (flops and clock buffers), with SLVT only where placed timing needs it (at most 35% of cells) and RVT where slack allows.
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds the clamp flags (result bits 44 and 45) and reads revision 2 in ``ID``. Release 1.0 was already placed in the texture unit, so the change is made as a functional ECO on its routed database. Its RTL and test changes are patches in ``eco/clamp_flags/``, and everything that builds release 1.0 stays as it was. We bound the size of the patch from the RTL change, before any run, so that the sign-off of release 1.1 can tell a patch that has grown beyond the change.
+
+.. list-table:: Gate count of the RTL change
+   :header-rows: 1
+
+   * - part
+     - registers
+     - gates at most
+   * - flag of each axis, an 8-bit signed compare against 8 and 48
+     - 0
+     - 2 x 12
+   * - flag store, two bits for each of the four queue entries, written at reserve
+     - 8
+     - 8 x 3
+   * - flags of the result being drained, a 4:1 select and a hold
+     - 2
+     - 2 x 6
+   * - read data of ``ID`` bits 0 and 1 for the new value
+     - 0
+     - 2 x 5
+   * - output buffers of ``result_data[44]`` and ``[45]``
+     - 0
+     - 2
+
+That is 10 registers and 72 gates. A fifth is added for the mapping of the compares, so at most 100 cells are added. Only the read logic of the old ``ID`` bits can become dead, at most 5 cells a bit, so at most 10 cells are removed. Each added or removed cell has at most four signal pins, so at most 440 nets change. The patch places only its new cells, with every base cell locked, and resizes nothing, so no base cell moves or changes size unless the release's timing ECO repairs the patched block. These bounds are the goals of the release 1.1 sign-off configuration.

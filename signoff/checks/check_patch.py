@@ -63,9 +63,6 @@ def main():
     removed = sorted(set(before) - set(after))
     resized = sorted(name for name in set(before) & set(after)
                      if before[name].getMaster().getName() != after[name].getMaster().getName())
-    moved = sorted(name for name in set(before) & set(after)
-                   if tuple(before[name].getLocation()) != tuple(after[name].getLocation())
-                   or before[name].getOrient() != after[name].getOrient())
     if not added and not removed:
         raise CheckError("the final database adds and removes no cell, so it holds no patch")
 
@@ -119,8 +116,8 @@ def main():
     ys = [centre(after[name])[1] for name in added]
     print(f"base           {args.base}")
     print(f"final          {args.final}")
-    print(f"cells          {len(added)} added, {len(removed)} removed, {len(resized)} resized, "
-          f"{len(moved)} moved (fill aside)")
+    print(f"cells          {len(added)} added, {len(removed)} removed, {len(resized)} resized "
+          f"(fill aside)")
     print(f"nets           {len(changed)} with changed pins, {len(stray)} of them touching no patch cell")
     if added:
         print(f"added cells    x {min(xs):.1f} to {max(xs):.1f} um, y {min(ys):.1f} to {max(ys):.1f} um")
@@ -128,9 +125,8 @@ def main():
     for name in resized:
         print(f"resized        {name}: {before[name].getMaster().getName()} to {after[name].getMaster().getName()}")
 
+    # Placement of the base cells is sign-off's frozen check.
     failures = []
-    if moved:
-        failures.append(f"{len(moved)} base cells moved, such as {moved[0]}")
     if stray:
         failures.append(f"{len(stray)} nets changed outside the patch, such as {stray[0]}")
     if lonely:
@@ -141,7 +137,7 @@ def main():
     if failures:
         finish(NAME, False, "; ".join(failures))
     finish(NAME, True, f"{len(added)} cells added, {len(removed)} removed, {len(resized)} resized, "
-           f"none moved, {len(changed)} nets changed, farthest cell {farthest[0]:.1f} um "
+           f"{len(changed)} nets changed, farthest cell {farthest[0]:.1f} um "
            f"(ceiling {args.max_distance:.0f} um)")
 
 
