@@ -265,7 +265,7 @@ In functional mode ``scan_en`` must be held at 0. The functional constraints set
 Views
 -----
 
-The current hand-off is release 1.1, whose views are committed in ``eco/clamp_flags/views/``. Release 1.0's views are in ``views/``. Each release's views are written from its own final database: ``make views`` writes release 1.0's from ``build/flow/6_final.odb`` and ``make clamp-views`` writes release 1.1's from ``build/clamp_flags/6_final.odb``, by the same script. They hold the GDS (linked from the finish stage, fill included), the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist without physical cells, SPEF for both corners, the SDC of each mode and the pin table. The LEF, the Liberty models, the SDC files and the pin table are committed by ``make views-commit`` and ``make clamp-views-commit``, and each release's sign-off compares its committed views with a fresh build. ``make check-views`` reads the committed views into a fresh OpenROAD session with the kit, places the block on a top outline with every port behind a kit buffer, and times one path each way at SS and FF (``runs/views.rst``).
+The current hand-off is release 1.1, whose views are committed in ``eco/clamp_flags/views/``. Release 1.0's views are in ``views/``. Each release's views are written from its own final database: ``make views`` writes release 1.0's from ``build/flow/6_final.odb`` and ``make clamp-views`` writes release 1.1's from ``build/clamp_flags/6_final.odb``, by the same script. They hold the GDS (linked from the finish stage, fill included), the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist without physical cells, SPEF for both corners, the SDC of each mode and the pin table. The LEF, the Liberty models, the SDC files and the pin table are committed by ``make views-commit`` and ``make clamp-views-commit``, and each release's sign-off compares its committed views with a fresh build. ``make check-views`` (with ``CHECK_VIEWS_DIR=eco/clamp_flags/views`` for release 1.1) reads the committed views into a fresh OpenROAD session with the kit, places the block on a top outline with every port behind a kit buffer, and times one path each way at SS and FF (``runs/views.rst``).
 
 The LEF has one supply port per bump, on the M8 and M9 straps under each 16 um pad. M1 to M7 are blocked over the whole die, and M8 and M9 everywhere but at the pads. The SDC files are self-contained. Their port budgets are written as plain numbers counted from the ``clk`` and ``cfg_clk`` ports, because the block's reference (the mean arrival at its registers) does not exist at the top. They are exact for setup at SS and for hold at FF. One SDC serves both corners, so hold at SS and setup at FF at the ports are off by the difference in insertion delay between the corners.
 

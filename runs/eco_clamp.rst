@@ -1,7 +1,7 @@
 Release 1.1: clamp flags by functional ECO
 ==========================================
 
-Release 1.1 puts ``clamped_x`` and ``clamped_y`` in result bits 44 and 45 and reads 0x4F4D0002 from ``ID`` (see ``doc/interface.rst``). Release 1.0 was already placed in the texture unit, so the change was made on its routed database, not by a new implementation. This record is of the clean ``make signoff`` of commit ab1a4ac (section "Clean run" below). The working build that came before it, at the same files but for a comment in ``eco/patch.py``, gave the same patch, cell for cell.
+Release 1.1 puts ``clamped_x`` and ``clamped_y`` in result bits 44 and 45 and reads 0x4F4D0002 from ``ID`` (see ``doc/interface.rst``). Release 1.0 was already placed in the texture unit, so the change was made on its routed database, not by a new implementation. This record is of the clean ``make signoff`` of commit ab1a4ac (section "Clean run" below), with the file and target names of that commit. The same patch has since moved to ``eco/clamp_flags/``, with release 1.0 built in place, and gives the same database (``eco_layout.rst``). The working build that came before it, at the same files but for a comment in ``eco/patch.py``, gave the same patch, cell for cell.
 
 .. image:: patch.png
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 940a2e4. Later commits add run records and the README only, and change no file that a stage, a view or a check reads.
+Release 1.0 is commit 940a2e4. Commits 33397af to fcc60ea changed its RTL, bench and flow in place for release 1.1, and commit 1696d1c returned ``rtl/``, ``tb/``, ``constraints/`` and ``flow/`` to their content at 940a2e4, which the lock now holds by checksum. Release 1.1 has lived in ``eco/clamp_flags/`` since (``eco_layout.rst``).
 
 Release bars
 ------------

@@ -1,16 +1,31 @@
 name,figure,value
 osoyoos_me,bench_cycles_per_block,70
 osoyoos_me,bench_step_gap,12
-osoyoos_me,cell_area_um2,7721.38
+osoyoos_me,cell_area_um2,7713.37
 osoyoos_me,core_area_um2,23082.7
 osoyoos_me,die_area_um2,23752.9
 osoyoos_me,excepted_endpoints,592
 osoyoos_me,exceptions,6
-osoyoos_me,hold_slack_ns,0.005148
+osoyoos_me,hold_slack_ns,0.005128
 osoyoos_me,max_delays_ns,0.8417
 osoyoos_me,period_ns,0.8417
-osoyoos_me,power_mw,56.7809
-osoyoos_me,setup_slack_ns,0.005564
-osoyoos_me,synth_cells,45391
-osoyoos_me,timed_endpoints,34086
-osoyoos_me,wire_length_um,414033
+osoyoos_me,power_mw,56.7608
+osoyoos_me,setup_slack_ns,0.005495
+osoyoos_me,synth_cells,45283
+osoyoos_me,timed_endpoints,34042
+osoyoos_me,wire_length_um,413384
+osoyoos_me_clamp,bench_cycles_per_block,70
+osoyoos_me_clamp,bench_step_gap,12
+osoyoos_me_clamp,cell_area_um2,7721.38
+osoyoos_me_clamp,core_area_um2,23082.7
+osoyoos_me_clamp,die_area_um2,23752.9
+osoyoos_me_clamp,excepted_endpoints,592
+osoyoos_me_clamp,exceptions,6
+osoyoos_me_clamp,hold_slack_ns,0.005148
+osoyoos_me_clamp,max_delays_ns,0.8417
+osoyoos_me_clamp,period_ns,0.8417
+osoyoos_me_clamp,power_mw,56.7809
+osoyoos_me_clamp,setup_slack_ns,0.005564
+osoyoos_me_clamp,synth_cells,45391
+osoyoos_me_clamp,timed_endpoints,34086
+osoyoos_me_clamp,wire_length_um,414033
