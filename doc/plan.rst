@@ -321,3 +321,82 @@ Release 1.1 adds the clamp flags (result bits 44 and 45) and reads revision 2 in
      - 2
 
 That is 10 registers and 72 gates. A fifth is added for the mapping of the compares, so at most 100 cells are added. Only the read logic of the old ``ID`` bits can become dead, at most 5 cells a bit, so at most 10 cells are removed. Each added or removed cell has at most four signal pins, so at most 440 nets change. The patch places only its new cells, with every base cell locked, and resizes nothing, so no base cell moves or changes size unless the release's timing ECO repairs the patched block. These bounds are the goals of the release 1.1 sign-off configuration.
+
+Release 1.2 change
+------------------
+
+Release 1.2 lowers the leakage of release 1.1 without moving a cell or a wire. Every LVT cell in ASAP7 has an RVT twin of the same size, pins and pin shapes, so a master swap on the routed database leaves every wire valid and needs only a new GDS. The twin is slower, so only cells with room in their paths may change. The clock buffers, the clock gates and the registers on the clock net that the port budgets are counted from keep their masters, so that the tree and the budgets stay as signed off. Release 1.1's netlist, RTL and bench stand, because the function does not change.
+
+Release 1.1's standard cells leak 0.619 mW at SS, 0.064 mW at TT and 0.035 mW at FF (``make check-leakage``, OpenSTA's state-weighted figures with the default activity). Flops hold 0.207 mW of that at SS, the other logic 0.367 mW, the clock tree 0.042 mW and the hold buffers, which the repair already made RVT, 0.003 mW. The four SRAMs add 0.516 mW at every corner, from their typical-only view, so that figure is an estimate and the swap cannot change it. The aim is at most half of the standard cells' figure at SS, 0.310 mW, with no worse setup or hold slack than release 1.1's.
+
+.. list-table:: Leakage that the swap can reach, by the worst setup slack through each candidate (release 1.1, func mode)
+   :header-rows: 1
+
+   * - setup slack
+     - cells
+     - SS mW
+     - TT mW
+     - FF mW
+   * - 0 to 10 ps
+     - 16
+     - 0.0002
+     - 0.0000
+     - 0.0000
+   * - 10 to 20 ps
+     - 424
+     - 0.0041
+     - 0.0004
+     - 0.0002
+   * - 20 to 30 ps
+     - 1,197
+     - 0.0114
+     - 0.0012
+     - 0.0006
+   * - 30 to 50 ps
+     - 3,389
+     - 0.0319
+     - 0.0035
+     - 0.0018
+   * - 50 to 75 ps
+     - 3,760
+     - 0.0342
+     - 0.0037
+     - 0.0019
+   * - 75 to 100 ps
+     - 3,810
+     - 0.0348
+     - 0.0038
+     - 0.0019
+   * - 100 to 150 ps
+     - 6,124
+     - 0.0573
+     - 0.0062
+     - 0.0032
+   * - 150 to 200 ps
+     - 6,228
+     - 0.0637
+     - 0.0069
+     - 0.0035
+   * - 200 to 300 ps
+     - 10,952
+     - 0.1172
+     - 0.0126
+     - 0.0064
+   * - 300 ps and more
+     - 12,484
+     - 0.1131
+     - 0.0121
+     - 0.0062
+   * - with room
+     - 47,394
+     - 0.4545
+     - 0.0490
+     - 0.0250
+
+A candidate has room when its slack, less the delay that its twin adds at its own slew and load (13 to 16 ps on average, 47 ps at most), stays at or above the guard band. Those cells hold 0.455 mW at SS, 0.049 mW at TT and 0.025 mW at FF. That is an upper bound, because the delays of several twins on one path add up. Shift mode has no setup path within 427 ps of its 10 ns period, so func mode sets the reach. With every candidate in RVT the standard cells would leak 0.151 mW at SS, so the aim needs about two thirds of what the twins can save.
+
+The swap judges each change with its own timing, one mode at a time at SS and FF, on release 1.1's extracted parasitics. Its SRAM derates are the slow corner's with the early one at the fast corner's 0.85, so two of its four views are slightly pessimistic. On release 1.1 it was at most 0.32 ps more optimistic than sign-off at any endpoint within 50 ps of a limit (``eco/leakage_recovery/guard_band.py``), so the guard band is the floor of 10 ps. No endpoint may fall under it, and an endpoint that starts under it may not lose any slack (0.001 ps of rounding allowed). That also holds the worst setup and hold slack at release 1.1's figures.
+
+The goals of the sign-off configuration follow. A swap adds, removes and moves nothing and reroutes no net, so those four counts are at most 0. The resized cells are at most the 48,384 candidates. Setup and hold slack are at least release 1.1's +5.564 and +5.148 ps. Power is at most release 1.1's 56.78 mW less half of the TT leakage that the cells with room hold, so at most 56.75 mW. RVT cells also have smaller input capacitance and internal energy, so the dynamic power should fall as well, but that is not counted on. ``make check-leakage`` fails above 0.310 mW of standard-cell leakage at SS, half of release 1.1's.
+
+Cells of the three flavors may stand side by side in any order. The kit's deck has one rule on the threshold-voltage layers, VT.AUX.2, which forbids an overlap of LVT, SLVT and SRAM VT shapes and measures no width or spacing. Every LVT and SLVT cell draws its implant exactly on its boundary, and an RVT cell draws none, so no legal placement can overlap two of them. ``eco/leakage_recovery/vt_layers.py`` reads that from the kit's layouts and confirms it with the deck on rows that put every cell between two cells of another flavor.

@@ -101,3 +101,4 @@ check-fanout-selftest: $(CASES_DIR)/fanout_wide.odb
 check-stages-selftest: $(CASES_DIR)/stages_skewed.odb
 	$(call expect_fail,check-stages,$(CHECK_PYTHON) signoff/checks/check_stages.py $< \
 		--sdc tests/cases/checks/stages_skewed.sdc,spread)
+-include signoff/checks/leakage.mk
