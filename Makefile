@@ -58,6 +58,7 @@ synth-units: $(BUILD_DIR)/1_synth_units.stat
 -include flow/power.mk
 -include flow/backend.mk
 -include eco/clamp_flags/eco.mk
+-include eco/leakage_recovery/leakage.mk
 
 place: $(BUILD_DIR)/4_place.odb
 
@@ -82,6 +83,8 @@ ci:
 	$(call timed,signoff-function)
 	$(call timed,clamp-test-model)
 	$(call timed,clamp-function)
+	$(call timed,leakage-validate)
+	$(call timed,compare-timing-selftest)
 	$(call timed,place)
 	$(call timed,early)
 	$(call timed,checks-selftest)
@@ -89,4 +92,4 @@ ci:
 	$(call timed,check-floorplan-selftest)
 
 clean:
-	rm -rf $(BUILD_DIR) build/ci build/clamp_flags
+	rm -rf $(BUILD_DIR) build/ci build/clamp_flags build/leakage_recovery

@@ -395,7 +395,7 @@ Release 1.1's standard cells leak 0.619 mW at SS, 0.064 mW at TT and 0.035 mW at
 
 A candidate has room when its slack, less the delay that its twin adds at its own slew and load (13 to 16 ps on average, 47 ps at most), stays at or above the guard band. Those cells hold 0.455 mW at SS, 0.049 mW at TT and 0.025 mW at FF. That is an upper bound, because the delays of several twins on one path add up. Shift mode has no setup path within 427 ps of its 10 ns period, so func mode sets the reach. With every candidate in RVT the standard cells would leak 0.151 mW at SS, so the aim needs about two thirds of what the twins can save.
 
-The swap judges each change with its own timing, one mode at a time at SS and FF, on release 1.1's extracted parasitics. Its SRAM derates are the slow corner's with the early one at the fast corner's 0.85, so two of its four views are slightly pessimistic. On release 1.1 it was at most 0.32 ps more optimistic than sign-off at any endpoint within 50 ps of a limit (``eco/leakage_recovery/guard_band.py``), so the guard band is the floor of 10 ps. No endpoint may fall under it, and an endpoint that starts under it may not lose any slack (0.001 ps of rounding allowed). That also holds the worst setup and hold slack at release 1.1's figures.
+The swap judges each change with its own timing, one mode at a time at SS and FF, on release 1.1's extracted parasitics. Its SRAM derates are the slow corner's with the early one at the fast corner's 0.85, so two of its four views are slightly pessimistic. On release 1.1 it was at most 0.32 ps more optimistic than sign-off at any endpoint within 50 ps of a limit (``eco/leakage_recovery/guard_band.py``), so the guard band is the floor of 10 ps. No endpoint may fall under it, and an endpoint that starts under it may not lose any slack at all. Sign-off rounds slack to 0.001 ps, and release 1.1's worst setup and hold slack lie less than 0.0001 ps above the rounding step, so even the smallest loss at those endpoints would show in the goals.
 
 The goals of the sign-off configuration follow. A swap adds, removes and moves nothing and reroutes no net, so those four counts are at most 0. The resized cells are at most the 48,384 candidates. Setup and hold slack are at least release 1.1's +5.564 and +5.148 ps. Power is at most release 1.1's 56.78 mW less half of the TT leakage that the cells with room hold, so at most 56.75 mW. RVT cells also have smaller input capacitance and internal energy, so the dynamic power should fall as well, but that is not counted on. ``make check-leakage`` fails above 0.310 mW of standard-cell leakage at SS, half of release 1.1's.
 

@@ -54,7 +54,7 @@ def measure(path):
 
     area = {"macro": 0.0, "fill": 0.0, "tap": 0.0, "decap": 0.0, "logic": 0.0}
     count = dict.fromkeys(area, 0)
-    slvt = 0
+    flavors = {"L": 0, "R": 0, "SL": 0}
     unknown_vt = []
     unplaced = 0
     for inst in block.getInsts():
@@ -67,21 +67,22 @@ def measure(path):
         if group != "logic":
             continue
         suffix = master.getName().rsplit("_", 1)[-1]
-        if suffix == "SL":
-            slvt += 1
-        elif suffix not in ("L", "R"):
+        if suffix in flavors:
+            flavors[suffix] += 1
+        else:
             unknown_vt.append(master.getName())
 
     if count["logic"] == 0:
         raise CheckError("the database has no standard cells")
     if unknown_vt:
         raise CheckError(f"{len(unknown_vt)} cells of no known Vt, such as {unknown_vt[0]}")
-    return core_area, area, count, slvt, unplaced
+    return core_area, area, count, flavors, unplaced
 
 
 def main():
     args = options()
-    core_area, area, count, slvt, unplaced = measure(need_file(args.odb))
+    core_area, area, count, flavors, unplaced = measure(need_file(args.odb))
+    slvt = flavors["SL"]
 
     cells = area["logic"] + area["tap"] + area["decap"]
     utilization = 100.0 * (cells + area["macro"]) / core_area
@@ -101,6 +102,7 @@ def main():
     print(f"utilization    {utilization:5.1f}%  cells, taps and macros over the core "
           f"(start {START:.0f}%, ceiling {args.max_utilization:.0f}%)")
     print(f"standard cells {standard:5.1f}%  over the core less the macros")
+    print(f"flavors        LVT {flavors['L']}, RVT {flavors['R']}, SLVT {flavors['SL']} logic cells")
     print(f"SLVT share     {share:5.1f}%  {slvt} of {count['logic']} cells "
           f"(ceiling {args.max_slvt:.0f}%)")
 
