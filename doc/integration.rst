@@ -265,7 +265,7 @@ In functional mode ``scan_en`` must be held at 0. The functional constraints set
 Views
 -----
 
-The current hand-off is release 1.1, whose views are committed in ``eco/clamp_flags/views/``. Release 1.0's views are in ``views/``. Each release's views are written from its own final database: ``make views`` writes release 1.0's from ``build/flow/6_final.odb`` and ``make clamp-views`` writes release 1.1's from ``build/clamp_flags/6_final.odb``, by the same script. They hold the GDS (linked from the finish stage, fill included), the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist without physical cells, SPEF for both corners, the SDC of each mode and the pin table. The LEF, the Liberty models, the SDC files and the pin table are committed by ``make views-commit`` and ``make clamp-views-commit``, and each release's sign-off compares its committed views with a fresh build. ``make check-views`` (with ``CHECK_VIEWS_DIR=eco/clamp_flags/views`` for release 1.1) reads the committed views into a fresh OpenROAD session with the kit, places the block on a top outline with every port behind a kit buffer, and times one path each way at SS and FF (``runs/views.rst``).
+The current hand-off is release 1.2, whose views are committed in ``eco/leakage_recovery/views/``. Release 1.1's views are in ``eco/clamp_flags/views/`` and release 1.0's in ``views/``. Each release's views are written from its own final database by the same script: ``make views`` writes release 1.0's from ``build/flow/6_final.odb``, ``make clamp-views`` release 1.1's from ``build/clamp_flags/6_final.odb`` and ``make leakage-views`` release 1.2's from ``build/leakage_recovery/6_final.odb``. They hold the GDS (linked from the finish stage, fill included), the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist without physical cells, SPEF for both corners, the SDC of each mode and the pin table. The LEF, the Liberty models, the SDC files and the pin table are committed by ``make views-commit``, ``make clamp-views-commit`` and ``make leakage-views-commit``, and each release's sign-off compares its committed views with a fresh build. ``make check-views`` (with ``CHECK_VIEWS_DIR=eco/clamp_flags/views`` for release 1.1 and ``CHECK_VIEWS_DIR=eco/leakage_recovery/views`` for release 1.2) reads the committed views into a fresh OpenROAD session with the kit, places the block on a top outline with every port behind a kit buffer, and times one path each way at SS and FF (``runs/views.rst``).
 
 The LEF has one supply port per bump, on the M8 and M9 straps under each 16 um pad. M1 to M7 are blocked over the whole die, and M8 and M9 everywhere but at the pads. The SDC files are self-contained. Their port budgets are written as plain numbers counted from the ``clk`` and ``cfg_clk`` ports, because the block's reference (the mean arrival at its registers) does not exist at the top. They are exact for setup at SS and for hold at FF. One SDC serves both corners, so hold at SS and setup at FF at the ports are off by the difference in insertion delay between the corners.
 
@@ -308,3 +308,36 @@ Release 1.1 adds the clamp flags to the result, for the frame interpolator that 
      - unchanged, byte for byte
 
 Results of release 1.0 had 0 in bits 47:44, so a consumer that ignored those bits reads release 1.1's results unchanged. The texture unit needs the new Liberty models to time the two new outputs, and the new SDC views if it reads the block's port budgets from them. The LEF, the GDS's pins and every placement rule above are those of release 1.0.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 lowers the block's leakage. It swaps 38,741 LVT cells of the routed release 1.1 to their RVT twins, which have the same size, pins and pin shapes, so no cell moves and no wire changes. The clock buffers and clock gates keep their masters, so the trees' insertion delay and skew stay as release 1.1's. The function, the ports and the registers are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - standard-cell leakage (OpenSTA, default activity)
+     - 0.619 mW at SS, 0.064 mW at TT, 0.035 mW at FF
+     - 0.251 mW at SS, 0.025 mW at TT, 0.015 mW at FF
+   * - power on the sustained workload, TT
+     - 56.78 mW
+     - 55.88 mW, of which 0.54 mW leakage with the SRAMs' views
+   * - worst setup and hold slack (sign-off)
+     - +5.564 ps at SS, +5.148 ps at FF
+     - +6.026 ps at SS, +5.239 ps at FF
+   * - Liberty models
+     - release 1.1's arcs
+     - setup and clock-to-output figures between 65 ps lower and 135 ps higher (median 31 ps higher at SS), where paths with room behind the ports were swapped; every port still meets its budget in the block's own timing
+   * - SDC views
+     - clock references from release 1.1's trees
+     - the same commands, with references that moved by at most 0.05 ps
+   * - LEF, pin table, pin order, outline, bumps
+     - as placed in the texture unit
+     - unchanged, byte for byte
+
+The GDS holds RVT cell layouts, which draw no threshold-voltage implant, beside LVT and SLVT ones. The kit's rules allow any order of flavors (``runs/leakage_recovery.rst``). Decaps and fill keep their LVT masters. The texture unit needs the new Liberty models and GDS. The power table above is release 1.1's; for release 1.2 the total on the same workload is 0.9 mW lower.
+

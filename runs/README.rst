@@ -176,9 +176,19 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0
      - 53,101 and 53,159
      - 7,713 and 7,721 of cells, 66 added, 8 removed
+   * - release 1.2: RVT swap on the routed release 1.1, its sign-off (``leakage_recovery.rst``)
+     - f6671c7
+     - swap, GDS, views, sign-off
+     - +6.0
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 53,159
+     - 7,721 of cells, 38,741 swapped to RVT
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 
 The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault known to need an RTL change. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first was commit 4905439, for cases 8 and 10 of the second design review. The second, commit 33397af, added the clamp flags for the frame interpolator, and was made on the routed release 1.0 as a functional ECO (``eco_clamp.rst``). Since commit 19e4c6e that change is a patch in ``eco/clamp_flags/``, and ``rtl/`` holds release 1.0 again (``eco_layout.rst``).
 
-``layout.png`` is the routed block of release 1.0, drawn by ``flow/layout_png.tcl`` and reduced, with the SRAM names, by ``make runs/layout.png``. ``patch.png`` rings the cells that release 1.1's patch added (``make runs/patch.png``).
+``layout.png`` is the routed block of release 1.0, drawn by ``flow/layout_png.tcl`` and reduced, with the SRAM names, by ``make runs/layout.png``. ``patch.png`` rings the cells that release 1.1's patch added (``make runs/patch.png``). ``flavors.png`` marks the cells that kept LVT or SLVT in release 1.2 (``make runs/flavors.png``).

@@ -89,3 +89,104 @@ Threshold-voltage layers
      VT.AUX.2 markers: 0
 
 The twins differ in nothing but the implant: the same size, pins, pin shapes and obstructions, with the implant drawn as an obstruction on the flavor's own layer in the LEF. The swap checks the same on every pair it uses. No swap can break a threshold-voltage rule, and sign-off's drc judges the result.
+
+Swap
+----
+
+``make leakage-swap`` ran on 2026-12-24 in two sessions of ``eco/leakage_recovery/swap.tcl``, func mode and then shift mode, each at SS and FF. The func session swapped in rounds by falling slack threshold. After each round it found the endpoints under their bounds and swapped back the round's cells that reach them: first the cells on the nets of the worst path, side inputs included, then the registers on the path's clock nets, then the endpoint's fan-in cone, each list halved until the smallest part that mends the endpoint was found. The 2,000 leakiest cells left were then tried one at a time::
+
+   swap: round 300 ps, 12484 swapped, 1366 swapped back in 4 passes,  11118 in all
+   swap: round 200 ps, 11042 swapped, 1173 swapped back in 4 passes,  20987 in all
+   swap: round 150 ps,  5744 swapped,  553 swapped back in 4 passes,  26178 in all
+   swap: round 100 ps,  5947 swapped,  528 swapped back in 2 passes,  31597 in all
+   swap: round  75 ps,  2948 swapped,  505 swapped back in 2 passes,  34040 in all
+   swap: round  60 ps,  1598 swapped,  330 swapped back in 2 passes,  35308 in all
+   swap: round  50 ps,  1117 swapped,  319 swapped back in 2 passes,  36106 in all
+   swap: round  40 ps,  1219 swapped,  602 swapped back in 2 passes,  36723 in all
+   swap: round  32 ps,  1249 swapped,  856 swapped back in 1 passes,  37116 in all
+   swap: round  26 ps,   943 swapped,  731 swapped back in 2 passes,  37328 in all
+   swap: round  21 ps,   927 swapped,  839 swapped back in 1 passes,  37416 in all
+   swap: round  17 ps,   799 swapped,  772 swapped back in 1 passes,  37443 in all
+   swap: round  14 ps,   792 swapped,  788 swapped back in 1 passes,  37447 in all
+   swap: single cells, 1591 of 2000 swapped
+   swap: 296 cells swapped back in 3 passes
+   swap: electrical pass 1, 1 drivers swapped back
+   swap: func end slow setup 6.03 hold 26.59 ps
+   swap: func end fast setup 201.81 hold 5.24 ps
+   swap: func session, 38741 cells swapped to RVT
+   swap: shift start slow setup 427.36 hold 27.28 ps
+   swap: shift start fast setup 597.01 hold 5.70 ps
+   swap: 38741 swaps of the func session applied
+   swap: 0 cells swapped back in 0 passes
+   swap: shift end slow setup 407.24 hold 29.61 ps
+   swap: shift end fast setup 589.86 hold 7.89 ps
+
+The func session took 19.7 minutes at 6 threads and 2.4 GB, and the shift session 1 minute. 38,741 cells went to RVT, 6,044 of them flops. The one driver that went back had taken the slew at ``_80189_/A`` 0.26 ps over the 320 ps limit. Worst setup slack at SS rose from +5.56 to +6.03 ps, since the RVT pins on the critical nets load them less. ``flow/finish.tcl`` and ``flow/handoff.tcl`` then ran unchanged on the swapped database. The GDS holds 175 cell layouts, 40 more than release 1.1's, the RVT twins in use.
+
+Two earlier tries are not in the release. The first swapped back the whole fan-in cone of each failing endpoint, which kept only 29,522 cells; the halving search kept 38,741. Both had to learn that a swapped load changes a side input's slew, and a side input's slew the path's, so the swap-back search reaches past the path's own nets. The sessions that chose and checked the swaps ran with the same script at 6 threads in a separate folder, and the results were copied into ``build/leakage_recovery``; a later ``make leakage-swap`` at the pinned 8 threads gave the same first seven rounds before it was stopped.
+
+Sign-off
+--------
+
+``signoff run signoff/osoyoos_me_leakage.toml --record`` on the swapped database, with the views of ``make leakage-views``::
+
+   PASS  frozen       27 of 27 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  goals        11 of 11 items passed
+   PASS  rebuilt      6 of 6 items passed
+   figures: power_mw=55.875 setup_slack_ns=0.006026 hold_slack_ns=0.005239 timed_endpoints=34086
+   SIGNOFF PASS osoyoos_me_leakage: 31 passed; not applicable: antenna, levels, record
+
+The goals read 0 cells added, removed and moved, 0 nets rerouted and 38,741 cells resized. ``--release`` then gave SIGNOFF PASS with 32 passed, record compared and all six faults of ``signoff/osoyoos_me_leakage.faults.toml`` caught: every swap undone (check-leakage), the SLVT cells made RVT (the timing comparison), the result queue's reset taken out of the copy's RTL (check-reset), the scan enable tied low (check-scan), every cell made SLVT (check-util) and a clone merged (check-fanout).
+
+.. list-table:: Release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - standard-cell leakage at SS, TT, FF (mW)
+     - 0.619, 0.064, 0.035
+     - 0.251, 0.025, 0.015
+   * - flops, other logic at SS (mW)
+     - 0.207, 0.367
+     - 0.072, 0.135
+   * - LVT, RVT, SLVT logic cells
+     - 49,336, 3,476, 347
+     - 10,595, 42,217, 347
+   * - worst setup at SS, hold at FF (ps)
+     - +5.564, +5.148
+     - +6.026, +5.239
+   * - shift setup at SS, hold at FF (ps)
+     - +425.9, +5.148
+     - +405.9, +5.239
+   * - power on the workload at TT (mW)
+     - 56.78
+     - 55.88
+   * - stage spread (``make check-stages``, ps)
+     - 152.2
+     - 83.6
+
+The leakage fell to 41% of release 1.1's at SS, under the aim of half. The power fell by 0.91 mW, of which 0.04 mW is leakage and the rest the smaller input capacitance and internal energy of the RVT cells. The own checks passed on the swapped database: check-reset on release 1.1's patched RTL, check-scan against release 1.1's chain record, check-util (0.7% SLVT), check-fanout, check-stages and check-leakage (0.2515 mW at SS, ceiling 0.310). ``make check-leakage-selftest`` failed on release 1.1's database as it should, with 0.6193 mW above the ceiling, and ``make check-views`` read the committed views of release 1.2 and passed in both modes.
+
+``make leakage-report`` timed both releases in a session for each mode and corner and compared every endpoint within 30 ps of a limit::
+
+   mode   corner side  start worst  end worst  under guard
+   func   fast   min         5.148      5.239           46
+   func   slow   max         5.564      6.026            1
+   func   slow   min        26.319     26.586            0
+   shift  fast   min         5.457      7.755            6
+   shift  slow   min        27.284     29.615            0
+   listed as pending: func fast min u_search.g_lane[8].u_lane.magnitude[16]_reg/SI 8.843 ps (start 10.056)
+   listed as pending: shift fast min u_search.u_interp.previous[404]_reg/SI 9.950 ps (start 11.705)
+   compare-timing: OPEN, 2 endpoints under their bounds, each listed as pending
+
+Both misses are hold paths from a scan input to the first register of a chain. A fresh session re-reads the SDC, which counts the input budget from the register nearest the mean clock arrival. The swapped flops load the leaf clock nets less, so that register changed and its clock now arrives 1.2 ps earlier at FF (``u_search.u_interp.previous[440]_reg`` at 185.685 ps in release 1.1, ``u_ref_buffer.ref_data[156]_reg`` at 184.437 ps in release 1.2). The swap's sessions read each SDC once, before any swap, and so kept the old register and saw 9.98 ps at the first endpoint. At the second, the first register of chain 4 also became RVT, whose scan input needs more hold time. Swapping cells on the first path back cannot mend it, since its data path is the flow's RVT hold buffers. Putting the chain's first register back might mend the second, which was not tried. Both stay in ``signoff/pending`` with their figures, and sign-off's hold at FF is +5.239 ps at its worst endpoint.
+
+Not run: a clean ``make signoff`` of release 1.2 from an export; its sign-off ran on the working build, whose release 1.0 and 1.1 databases ``make`` rebuilt on 2026-12-23 from commit 101ade7 and which matched their earlier figures (setup +5.564 ps, hold +5.148 ps for release 1.1).

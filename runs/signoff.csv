@@ -29,3 +29,18 @@ osoyoos_me_clamp,setup_slack_ns,0.005564
 osoyoos_me_clamp,synth_cells,45391
 osoyoos_me_clamp,timed_endpoints,34086
 osoyoos_me_clamp,wire_length_um,414033
+osoyoos_me_leakage,bench_cycles_per_block,70
+osoyoos_me_leakage,bench_step_gap,12
+osoyoos_me_leakage,cell_area_um2,7721.38
+osoyoos_me_leakage,core_area_um2,23082.7
+osoyoos_me_leakage,die_area_um2,23752.9
+osoyoos_me_leakage,excepted_endpoints,592
+osoyoos_me_leakage,exceptions,6
+osoyoos_me_leakage,hold_slack_ns,0.005239
+osoyoos_me_leakage,max_delays_ns,0.8417
+osoyoos_me_leakage,period_ns,0.8417
+osoyoos_me_leakage,power_mw,55.8752
+osoyoos_me_leakage,setup_slack_ns,0.006026
+osoyoos_me_leakage,synth_cells,45391
+osoyoos_me_leakage,timed_endpoints,34086
+osoyoos_me_leakage,wire_length_um,414033

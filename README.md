@@ -4,13 +4,13 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`.
+The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`. Release 1.2 swaps 38,741 LVT cells to their RVT twins, and `runs/flavors.png` shows the cells that kept a faster flavor (LVT orange, LVT clock tree yellow, SLVT magenta), where the critical logic lies.
 
-**Status: releases 1.0 and 1.1 signed off; the hand-off to the texture unit is release 1.1.** Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. One `make signoff` from an export of commit 19e4c6e without its history, with the locked limits beside it, built and signed off both releases (`runs/eco_layout.rst`).
+**Status: releases 1.0, 1.1 and 1.2 signed off; the hand-off to the texture unit is release 1.2.** Release 1.2 is release 1.1 with 38,741 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). Two scan-input hold paths fall under the swap's 10 ps guard band and are listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. One `make signoff` from an export of commit 19e4c6e without its history, with the locked limits beside it, built and signed off both releases (`runs/eco_layout.rst`).
 
 ## Targets
 
-Figures are those of release 1.1, the current hand-off, from the clean `make signoff` of commit 19e4c6e (`runs/eco_layout.rst`), unless the row says otherwise. Release 1.0's figures from the same run differ only where a row says so. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates, and so are the power and IR figures, which take the SRAMs at 3 mW each.
+Figures are those of release 1.1 from the clean `make signoff` of commit 19e4c6e (`runs/eco_layout.rst`), unless the row says otherwise. Release 1.2 changes masters only, and its own figures follow in the second table. Release 1.0's figures from the same run differ only where a row says so. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates, and so are the power and IR figures, which take the SRAMs at 3 mW each.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
@@ -44,9 +44,22 @@ Figures are those of release 1.1, the current hand-off, from the clean `make sig
 | frozen base | release 1.0's ports, pins, pin order, outline, placement and clock tree | 66 cells added, 8 removed, 0 resized, 0 moved, 220 nets rerouted; the 10 new clock sinks and 8 removed cells listed | `signoff run signoff/osoyoos_me_clamp.toml`, frozen; `make check-patch` | closed |
 | size of the ECO | at most 100 cells added, 10 removed, 0 moved, 0 resized, 440 nets rerouted, from the gate count of the change (`doc/plan.rst`, Release 1.1 change) | 66, 8, 0, 0, 220 | `signoff run signoff/osoyoos_me_clamp.toml`, goals | closed |
 
+Release 1.2, from `signoff run signoff/osoyoos_me_leakage.toml --record` on the database that `make leakage-finish` built on 2026-12-24 with the scripts of commit f6671c7 (`runs/leakage_recovery.rst`); the rest of the table above holds for it unchanged, with the own checks passing on its database:
+
+| target | required | measured | source | state |
+|---|---|---|---|---|
+| leakage | standard cells at SS at most half of release 1.1's 0.619 mW | 0.251 mW at SS, 0.025 at TT, 0.015 at FF; SRAMs 0.516 mW (estimate) | `make check-leakage` (ceiling 0.310 mW) | closed |
+| core clock | setup no worse than release 1.1's +5.564 ps | +6.026 ps | `signoff run`, slack and goals | closed |
+| hold, SS and FF | no worse than release 1.1's +5.148 ps | +26.6 ps at SS, +5.239 ps at FF; shift +5.239 ps | `signoff run`, slack and goals | closed |
+| guard band | no endpoint under 10 ps that was above it, none lower where it was under | 2 of 12,378 endpoints near the band under it, both hold from a scan input (8.843 and 9.950 ps) | `make leakage-report` | open, listed in `signoff/pending` |
+| frozen release 1.1 | ports, logic, clock tree, placement, pins, pin order, outline and every routing and via layer | 0 added, 0 removed, 0 moved, 0 rerouted, 38,741 resized (goal at most 48,384) | `signoff run`, frozen and goals | closed |
+| power | at most 56.75 mW, release 1.1's less half the TT leakage that the swap can reach | 55.88 mW (release 1.1: 56.78) | `signoff run`, power and goals | closed |
+| SLVT share and flavor mix | SLVT at most 35% | 0.7% SLVT, 42,217 RVT and 10,595 LVT logic cells | `make check-util` | closed |
+| hand-off views | committed views equal the built ones | `eco/leakage_recovery/views/` | `signoff run`, rebuilt | closed |
+
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the hand-off views of both releases and their integrator read, the integration notes, and the clean run that signs off both releases.
+Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the leakage recovery of release 1.2 on the routed release 1.1 (`eco/leakage_recovery/`) with its own sign-off, the hand-off views of every release and their integrator read, the integration notes, and the clean run that signs off releases 1.0 and 1.1.
 
 Open:
 
@@ -56,6 +69,10 @@ Open:
 - The SDC views of release 1.1 are not byte-equal to release 1.0's. Their clock references moved by 0.06 ps (`clk`) and 0.31 ps (`cfg_clk`) at SS, because the new sinks and rerouted leaf wires moved the mean clock arrival that the port budgets are counted from (`runs/eco_clamp.rst`).
 - The patch's cones were chosen by comparing the two netlists over random inputs. That choice is not a proof; the proof that the patched layout equals the 1.1 netlist and RTL is sign-off's `equiv` and `rtl` in the ECO's configuration.
 - The lock check of the ECO's configuration compares the locked files but has no locked limits file of its own name to require. It includes `signoff/osoyoos_me.limits.toml`, the same locked file as release 1.0.
+- Release 1.2: two hold paths from scan inputs fall under the 10 ps guard band at FF (8.843 ps in func mode and 9.950 ps in shift mode, 10.056 and 11.705 ps in release 1.1), and are listed in `signoff/pending`, which `make leakage-report` reads. The swapped flops moved the mean clock arrival, so the SDC counts the scan-input budgets from a register whose clock arrives about 1.2 ps earlier. The swap reads each mode's SDC once, before any swap, so it could not see this; sign-off's hold at those endpoints is still above release 1.1's worst +5.148 ps.
+- Release 1.2's swap sessions time two corners in one session, which is within 0.32 ps of sign-off on release 1.1 but cannot re-pick the port budgets' reference register. The judgement of record is `make leakage-report`, one session for each mode and corner as sign-off runs them.
+- The swap tries single cells only for the 2,000 leakiest left after the rounds (1,591 kept), since each trial takes about a tenth of a second. The leakage figures are OpenSTA's, weighted by state with the default activity; a side calculation from the kit's average leakage gave about 40% more for combinational cells. Decaps keep LVT masters, since the kit gives them no Liberty view and so no leakage figure. Release 1.2 was not part of a clean run from an export, and `make signoff` signs it off after release 1.1 and before release 1.0.
+- Release 1.2's make file, `eco/leakage_recovery/leakage.mk`, repeats the views recipe and the logged step of `eco/clamp_flags/eco.mk` and `flow/backend.mk`, which are locked as released.
 - The ECO's make file repeats two short recipes of `flow/backend.mk` (the logged step and the sign-off step) and keeps its own copy of the detailed-route handling of `flow/eco.tcl` (`eco/clamp_flags/detail_route.tcl`), since `flow/` must stay as release 1.0 has it.
 
 RTL freeze: the RTL was frozen at commit 1aae354 and changed once, at commit 4905439, for cases 8 and 10 of the second design review (`doc/design_review.rst`). The RTL, bench, constraints and flow scripts of release 1.0 (commit 940a2e4) are held unchanged in `rtl/`, `tb/`, `constraints/` and `flow/`, so that `make` rebuilds the database that the texture unit has placed. Release 1.1's change, the clamp flags in result bits 44 and 45 and ID revision 2, lives in `eco/clamp_flags/` as an RTL patch and a test patch, because the frame interpolator that consumes the vectors must know when a vector is not a refinement of its predictor (`doc/interface.rst`, Result). The outline has been fixed at 181.764 x 130.68 um since the first change.
@@ -64,10 +81,11 @@ RTL freeze: the RTL was frozen at commit 1aae354 and changed once, at commit 490
 
 | release | built by | sign-off configuration | hand-off views | clean run | result |
 |---|---|---|---|---|---|
-| 1.1 (current hand-off) | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | `make signoff SIGNOFF_FLAGS=--record` from an export of 19e4c6e without history, 2026-12-23 (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's; `--release`: SIGNOFF PASS, 32 passed, 8 of 8 faults caught |
+| 1.2 (current hand-off) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | not part of the clean run; signed off on the working build of 2026-12-24 (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 2 listed endpoints; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
+| 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | `make signoff SIGNOFF_FLAGS=--record` from an export of 19e4c6e without history, 2026-12-23 (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's; `--release`: SIGNOFF PASS, 32 passed, 8 of 8 faults caught |
 | 1.0 | `make finish` from `rtl/` and `flow/` | `signoff/osoyoos_me.toml` | `views/` | the same run | SIGNOFF PASS, 30 passed, lock compared, every own check passing; figures equal to its record (`runs/release.rst`); `--release`: SIGNOFF PASS, 31 passed, 7 of 7 faults caught |
 
-Neither release needs the repository's history. `make signoff` builds release 1.0, its views, the patched copy and release 1.1 with its views, signs off release 1.1 and then release 1.0, and runs the own checks on each database. A failure in release 1.1's sign-off stops the run before release 1.0's; `make signoff -o signoff-clamp` judges release 1.0 alone. Release 1.1's database equals, instance for instance and wire for wire, the one signed off earlier at commit ab1a4ac (`runs/eco_clamp.rst`), and its views equal those committed then.
+No release needs the repository's history. `make signoff` builds release 1.0, its views, the patched copy and release 1.1 with its views, release 1.2 and its views, signs off release 1.1, then release 1.2, then release 1.0, and runs the own checks on each database. A failure in release 1.1's sign-off stops the run before release 1.0's; `make signoff -o signoff-clamp` judges release 1.0 alone. Release 1.1's database equals, instance for instance and wire for wire, the one signed off earlier at commit ab1a4ac (`runs/eco_clamp.rst`), and its views equal those committed then.
 
 ## Use
 
@@ -77,15 +95,17 @@ The test command is
 
     make ci
 
-which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, and the floorplan and scan check with its self-test. It took 10.7 minutes on a clean clone of commit 19e4c6e. `bash .ci/run` installs what is missing and calls it.
+which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff validate` on release 1.2's configuration and the self-test of its timing comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, and the floorplan and scan check with its self-test. It took 10.7 minutes on a clean clone of commit 19e4c6e. `bash .ci/run` installs what is missing and calls it.
 
 Release 1.0 in `build/flow`: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make eco`, `make gds`, `make views`, `make views-commit` (copies the small views to `views/`), `make layout-png` and `make runs/layout.png`.
 
 Release 1.1 in `build/clamp_flags`: `make clamp-source` (the patched copy), `clamp-synth`, `clamp-patch`, `clamp-route`, `clamp-timing`, `clamp-finish`, `clamp-views`, `clamp-views-commit` (to `eco/clamp_flags/views/`), `clamp-report` (timing of the patch's paths), `clamp-pictures` (`runs/patch.png`), `clamp-test-model` and `clamp-function` (what CI runs on the copy), and `signoff-clamp`.
 
-Sign-off: `make signoff` (both releases from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The release bars are `signoff run signoff/osoyoos_me.toml --release` and `signoff run signoff/osoyoos_me_clamp.toml --release`.
+Release 1.2 in `build/leakage_recovery`: `make leakage-swap` (the swap, after timing release 1.1 in each mode and corner), `leakage-finish`, `leakage-views`, `leakage-views-commit` (to `eco/leakage_recovery/views/`), `leakage-report` (both releases' endpoints against the guard band), `leakage-analysis` (the reach at each corner and the guard band against release 1.1's sign-off run), `leakage-vt-layers` (the threshold-voltage rules of the kit), `leakage-pictures` (`runs/flavors.png`) and `signoff-leakage`.
 
-Checks: `make check-views` and `check-views-selftest` read the committed views as the integrator does, and the project's own checks are `make check-reset check-scan check-util check-patch check-fanout check-stages`. `CHECK_ODB=` names the database, `CHECK_CHAINS=` its chain record (placement's by default) and `CHECK_COPY=` a project copy whose RTL check-reset reads. Each but check-patch has a `-selftest` that must fail on a bad input, and check-patch's bad input is a planted fault. Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
+Sign-off: `make signoff` (every release from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The release bars are `signoff run signoff/osoyoos_me.toml --release`, `signoff run signoff/osoyoos_me_clamp.toml --release` and `signoff run signoff/osoyoos_me_leakage.toml --release`.
+
+Checks: `make check-views` and `check-views-selftest` read the committed views as the integrator does, and the project's own checks are `make check-reset check-scan check-util check-patch check-fanout check-stages check-leakage`. `CHECK_ODB=` names the database, `CHECK_CHAINS=` its chain record (placement's by default) and `CHECK_COPY=` a project copy whose RTL check-reset reads. Each but check-patch has a `-selftest` that must fail on a bad input, and check-patch's bad input is a planted fault. `check-leakage-selftest` runs on release 1.1's routed database, so it stays out of CI. Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
@@ -97,8 +117,9 @@ Checks: `make check-views` and `check-views-selftest` read the committed views a
 | `tests/` | case generator and the generated cases of release 1.0, bad inputs for the own checks, and the planted faults |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis and OpenROAD stages of release 1.0, pin order, floorplan check |
+| `eco/leakage_recovery/` | release 1.2: the swap, timing, comparison, analysis and picture scripts, and release 1.2's committed views |
 | `eco/clamp_flags/` | release 1.1: the RTL and test patches, the design file of the patched copy, the patch, route, report and picture scripts, and release 1.1's committed views |
-| `signoff/` | sign-off configurations of both releases, locked limits, planted faults, own checks |
+| `signoff/` | sign-off configurations of the releases, locked limits, planted faults, own checks, the pending list |
 | `views/` | committed hand-off views of release 1.0 (LEF, Liberty, SDC, pin table), generated by `make views` |
 | `doc/` | plan, interface, integration notes, design review |
-| `runs/` | run table, run records, the layout picture and the patch picture |
+| `runs/` | run table, run records, the layout picture, the patch picture and the flavor picture |
