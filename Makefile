@@ -83,11 +83,12 @@ ci:
 	$(call timed,signoff-function)
 	$(call timed,clamp-test-model)
 	$(call timed,clamp-function)
-	$(call timed,leakage-validate)
+	$(call timed,leakage-lock)
 	$(call timed,compare-timing-selftest)
 	$(call timed,place)
 	$(call timed,early)
 	$(call timed,checks-selftest)
+	$(call timed,check-leakage-placed-selftest)
 	$(call timed,check-floorplan)
 	$(call timed,check-floorplan-selftest)
 

@@ -335,9 +335,15 @@ Release 1.2 lowers the block's leakage. It swaps 38,741 LVT cells of the routed 
    * - SDC views
      - clock references from release 1.1's trees
      - the same commands, with references that moved by at most 0.05 ps
+   * - GDS and netlist
+     - release 1.1's cells
+     - the same instances and wires, 38,741 of them with RVT masters (names ending ``_ASAP7_75t_R``)
    * - LEF, pin table, pin order, outline, bumps
      - as placed in the texture unit
      - unchanged, byte for byte
+   * - function, registers, bench
+     - release 1.1's
+     - unchanged
 
-The GDS holds RVT cell layouts, which draw no threshold-voltage implant, beside LVT and SLVT ones. The kit's rules allow any order of flavors (``runs/leakage_recovery.rst``). Decaps and fill keep their LVT masters. The texture unit needs the new Liberty models and GDS. The power table above is release 1.1's; for release 1.2 the total on the same workload is 0.9 mW lower.
+The GDS holds RVT cell layouts, which draw no threshold-voltage implant, beside LVT and SLVT ones. The kit's rules allow any order of flavors (``runs/leakage_recovery.rst``). Decaps and fill keep their LVT masters. The texture unit needs the new GDS, netlist and Liberty models, and the new SDC views if it reads the port budgets from them. The Liberty models carry no leakage, so the figures above are the ones to use. The power table above is release 1.1's; for release 1.2 the total on the same workload is 0.9 mW lower.
 

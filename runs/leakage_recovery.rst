@@ -189,4 +189,84 @@ The leakage fell to 41% of release 1.1's at SS, under the aim of half. The power
 
 Both misses are hold paths from a scan input to the first register of a chain. A fresh session re-reads the SDC, which counts the input budget from the register nearest the mean clock arrival. The swapped flops load the leaf clock nets less, so that register changed and its clock now arrives 1.2 ps earlier at FF (``u_search.u_interp.previous[440]_reg`` at 185.685 ps in release 1.1, ``u_ref_buffer.ref_data[156]_reg`` at 184.437 ps in release 1.2). The swap's sessions read each SDC once, before any swap, and so kept the old register and saw 9.98 ps at the first endpoint. At the second, the first register of chain 4 also became RVT, whose scan input needs more hold time. Swapping cells on the first path back cannot mend it, since its data path is the flow's RVT hold buffers. Putting the chain's first register back might mend the second, which was not tried. Both stay in ``signoff/pending`` with their figures, and sign-off's hold at FF is +5.239 ps at its worst endpoint.
 
+.. list-table:: Endpoints by slack band in func mode, from the sign-off runs of release 1.1 (``--only timing``) and release 1.2
+   :header-rows: 1
+
+   * - slack (ps)
+     - setup at SS, 1.1
+     - setup at SS, 1.2
+     - hold at FF, 1.1
+     - hold at FF, 1.2
+   * - 0 to 10
+     - 1
+     - 1
+     - 186
+     - 46
+   * - 10 to 20
+     - 23
+     - 555
+     - 5,301
+     - 1,811
+   * - 20 to 30
+     - 72
+     - 461
+     - 4,266
+     - 5,288
+   * - 30 to 50
+     - 277
+     - 801
+     - 3,269
+     - 4,005
+   * - 50 to 75
+     - 261
+     - 648
+     - 2,739
+     - 3,122
+   * - 75 to 100
+     - 189
+     - 616
+     - 1,136
+     - 1,897
+   * - 100 to 150
+     - 442
+     - 1,196
+     - 139
+     - 851
+   * - 150 to 200
+     - 1,066
+     - 800
+     - 0
+     - 16
+   * - 200 to 300
+     - 2,684
+     - 1,502
+     - 0
+     - 0
+   * - 300 and more
+     - 12,028
+     - 10,463
+     - 0
+     - 0
+
+The swap spends setup slack that paths had to spare and gives hold slack back, as the slower twins delay the short paths. The worst paths of release 1.2, from ``make leakage-report``::
+
+   max_delay/setup group clk
+   u_search.u_aligner.span[179]_reg/D (SDFHx1_ASAP7_75t_L) 1097.75 1091.72    6.03 (MET)
+   u_search.u_interp.pixels[246]_reg/D (SDFHx1_ASAP7_75t_L) 1121.69 1111.67   10.02 (MET)
+   min_delay/hold group clk
+   u_fill.write_data_right[233]_reg/SI (SDFHx1_ASAP7_75t_L)  214.88  220.12    5.24 (MET)
+   u_ref_buffer.ref_data[722]_reg/SI (SDFHx1_ASAP7_75t_L)  218.78  224.14    5.36 (MET)
+
+The worst setup path is release 1.1's, the window buffer select into the aligner. Its slack rose by 0.46 ps, as the RVT inputs on its nets load them less.
+
+Comparison with release 1.1
+---------------------------
+
+``make leakage-compare-db`` (``eco/leakage_recovery/compare_db.py``) read both final databases::
+
+   compare-db: 134025 instances and 54548 nets compared, 38741 masters changed, 38741 in the swap list
+   compare-db: PASS, every location, orientation and wire equal, and masters changed exactly as the swap list says
+
+Its self-test, against the copy with every candidate in RVT, failed with 9,668 differences beyond the swap list, as it should. Of the views, the LEF and the pin table are byte-equal to release 1.1's. The SDC views are not: the clock references that count the port budgets moved by at most 0.05 ps (``clk`` from 356.64 to 356.61 ps at SS and from 189.26 to 189.22 ps at FF), and the ``cfg_clk`` reference is now another register, 0.01 ps later at SS. The Liberty models changed in 3,784 figures at SS, between 65 ps lower and 135 ps higher with a median of 31 ps higher, mostly the setup figures of the register-port inputs, whose 1.6 ns budgets left their paths room to swap. ``make check-views`` read the new views and passed in both modes (``fill_data[0]`` setup +240.0 ps at SS and hold +37.0 ps at FF, ``result_valid`` +228.0 and +103.2 ps).
+
 Not run: a clean ``make signoff`` of release 1.2 from an export; its sign-off ran on the working build, whose release 1.0 and 1.1 databases ``make`` rebuilt on 2026-12-23 from commit 101ade7 and which matched their earlier figures (setup +5.564 ps, hold +5.148 ps for release 1.1).

@@ -1,8 +1,8 @@
 # Osoyoos-ME release 1.2: leakage recovery by threshold-voltage swap on the routed release 1.1
 
 .PHONY: leakage-swap leakage-finish leakage-views leakage-views-commit leakage-report \
-	leakage-analysis leakage-vt-layers leakage-pictures leakage-validate compare-timing-selftest \
-	signoff-leakage
+	leakage-analysis leakage-compare-db leakage-compare-db-selftest leakage-vt-layers \
+	leakage-pictures leakage-lock compare-timing-selftest signoff-leakage
 
 LEAK := eco/leakage_recovery
 LEAK_DIR := build/leakage_recovery
@@ -112,9 +112,11 @@ leakage-report: $(LIBS_SLOW) $(LIBS_FAST_UNIQUE)
 		--start $(addprefix $(LEAK_DIR)/timing/start_,$(addsuffix .tsv,$(LEAK_VIEWS_TIMING))) \
 		--end $(addprefix $(LEAK_DIR)/timing/end_,$(addsuffix .tsv,$(LEAK_VIEWS_TIMING)))
 
-# The configuration as sign-off reads it, as CI runs it
-leakage-validate:
-	$(SIGNOFF) validate $(LEAK_CONFIG)
+# The configuration and the lock, as CI runs them
+LEAK_LOCK_OUT ?= build/ci/so_leakage
+
+leakage-lock:
+	$(SIGNOFF) run $(LEAK_CONFIG) --only lock --out $(LEAK_LOCK_OUT)
 
 # A drop of one endpoint under its start slack must fail the comparison.
 compare-timing-selftest:
@@ -135,6 +137,16 @@ leakage-analysis: $(LEAK_DIR)/reach.tsv $(LEAK_DIR)/all_rvt.odb $(LEAKAGE_LIBS)
 	$(PYTHON) $(LEAK)/guard_band.py --signoff $(CLAMP_SIGNOFF_OUT) $(LEAK_DIR)/start_swap_func.tsv
 	$(PYTHON) $(LEAK)/expect.py --guard $(LEAK_GUARD_PS) $(LEAK_DIR)/reach.tsv \
 		$(LEAK_DIR)/analysis/start/leakage.tsv $(LEAK_DIR)/analysis/all_rvt/leakage.tsv
+
+# Release 1.2 against release 1.1, and the same against a copy with every candidate in RVT,
+# which must fail
+LEAK_COMPARE_DB = $(OPENROAD) -python -no_init -no_splash -threads 2 -exit $(LEAK)/compare_db.py $(LEAK_START)
+
+leakage-compare-db:
+	$(LEAK_COMPARE_DB) $(LEAK_DIR)/6_final.odb $(LEAK_DIR)/swaps_shift.tsv
+
+leakage-compare-db-selftest: $(LEAK_DIR)/all_rvt.odb
+	$(call expect_fail,compare-db,$(LEAK_COMPARE_DB) $< $(LEAK_DIR)/swaps_shift.tsv,[0-9]+ differences beyond the swap list)
 
 # Threshold-voltage layers of the kit's twins
 leakage-vt-layers:
@@ -163,7 +175,7 @@ signoff-leakage: $(LEAK_FINAL_FILES) $(LEAK_VIEW_FILES) $(CLAMP_FINAL_FILES)
 		$(SIGNOFF) run $(LEAK_CONFIG) --out $(LEAK_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=$$?; \
 	echo "leakage 8_signoff: $$(tail -n 1 $(LEAK_DIR)/8_signoff.time)"; \
 	/usr/bin/time -f '%e s, peak %M kB' -o $(LEAK_DIR)/8_checks.time \
-		$(MAKE) --no-print-directory leakage-report check-reset check-scan check-util check-fanout \
+		$(MAKE) --no-print-directory leakage-report leakage-compare-db check-reset check-scan check-util check-fanout \
 		check-stages check-leakage $(LEAK_CHECK_VARS) || status=$$?; \
 	echo "leakage 8_checks: $$(tail -n 1 $(LEAK_DIR)/8_checks.time)"; \
 	exit $$status

@@ -28,6 +28,8 @@ def options():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
     parser.add_argument("--spef", default="", help="extracted parasitics, read at every corner")
+    parser.add_argument("--placed", action="store_true",
+                        help="a placed database without parasitics, for the self-test in CI")
     parser.add_argument("--max-ss-mw", default="",
                         help="ceiling on the standard cells' leakage at SS, in mW")
     parser.add_argument("--work", default="leakage")
@@ -156,9 +158,12 @@ def main():
     args = options()
     openroad = need_tool(os.environ.get("OPENROAD", "openroad"))
     odb = need_file(os.path.join(ROOT, args.odb))
-    if not args.spef:
+    if args.placed:
+        spef = ""
+    elif not args.spef:
         raise CheckError("no SPEF given, set LEAKAGE_SPEF to the extracted parasitics")
-    spef = need_file(os.path.join(ROOT, args.spef))
+    else:
+        spef = need_file(os.path.join(ROOT, args.spef))
     ceiling = bound(args.max_ss_mw)
     libs = liberty_lists()
     sram_lib = need_file(os.path.join(ROOT, os.environ.get("SRAM_LIB", "")))
@@ -196,7 +201,7 @@ def main():
     physical = [row for row in rows if row[2] == "physical"]
     warnings = sum(1 for line in lines if line.startswith("[WARNING"))
     print(f"database    {args.odb}")
-    print(f"parasitics  {args.spef}")
+    print(f"parasitics  {args.spef if spef else 'none, a placed database (leakage needs none)'}")
     print(f"{'leakage, mW':<18}{'SS':>10}{'TT':>10}{'FF':>10}{'cells':>8}")
     for key, label in CLASSES:
         print(table_row(label, [row for row in rows if row[2] == key]))

@@ -1,6 +1,6 @@
 # Osoyoos-ME leakage by cell class and Vt flavor
 
-.PHONY: check-leakage check-leakage-selftest
+.PHONY: check-leakage check-leakage-selftest check-leakage-placed-selftest
 
 LEAKAGE_SPEF ?=
 # Half of release 1.1's 0.619 mW (doc/plan.rst, Release 1.2 change)
@@ -23,3 +23,9 @@ LEAKAGE_SAYS := standard-cell leakage [0-9.]+ mW at SS, above [0-9.]+ mW$$
 check-leakage-selftest: $(LEAKAGE_LIBS)
 	$(call expect_fail,check-leakage,$(LEAKAGE) $(LEAKAGE_SELFTEST_ODB) --spef '$(LEAKAGE_SELFTEST_SPEF)' \
 		--max-ss-mw '$(LEAKAGE_MAX_SS_MW)' --work leakage-selftest,$(LEAKAGE_SAYS))
+
+# The same on the placed database that CI builds, all LVT, without parasitics
+check-leakage-placed-selftest: $(LEAKAGE_LIBS)
+	$(call expect_fail,check-leakage,$(LEAKAGE) $(BUILD_DIR)/4_place.odb --placed \
+		--max-ss-mw '$(LEAKAGE_MAX_SS_MW)' --work leakage-placed-selftest,$(LEAKAGE_SAYS),check-leakage-placed-selftest)
+

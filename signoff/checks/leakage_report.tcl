@@ -14,8 +14,10 @@ foreach {corner libs} [list ss $::env(LIBS_SLOW) tt $::env(LIBS_TYPICAL) ff $::e
 # Parasitics and constraints
 # The platform has one set of extraction rules, so one SPEF serves all three corners. It
 # is read ahead of the SDC, as sign-off does.
-foreach corner {ss tt ff} {
-    read_spef -corner $corner $::env(LEAKAGE_SPEF)
+if {$::env(LEAKAGE_SPEF) ne ""} {
+    foreach corner {ss tt ff} {
+        read_spef -corner $corner $::env(LEAKAGE_SPEF)
+    }
 }
 set ::clock_tree_built 1
 source $::env(SDC_FUNC)

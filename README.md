@@ -48,14 +48,15 @@ Release 1.2, from `signoff run signoff/osoyoos_me_leakage.toml --record` on the 
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| leakage | standard cells at SS at most half of release 1.1's 0.619 mW | 0.251 mW at SS, 0.025 at TT, 0.015 at FF; SRAMs 0.516 mW (estimate) | `make check-leakage` (ceiling 0.310 mW) | closed |
+| leakage | standard cells at SS at most half of release 1.1's 0.619 mW | 0.251 mW at SS, 0.025 at TT, 0.015 at FF (release 1.1: 0.619, 0.064, 0.035); SRAMs 0.516 mW (estimate) | `make check-leakage` (ceiling 0.310 mW) | closed |
 | core clock | setup no worse than release 1.1's +5.564 ps | +6.026 ps | `signoff run`, slack and goals | closed |
 | hold, SS and FF | no worse than release 1.1's +5.148 ps | +26.6 ps at SS, +5.239 ps at FF; shift +5.239 ps | `signoff run`, slack and goals | closed |
 | guard band | no endpoint under 10 ps that was above it, none lower where it was under | 2 of 12,378 endpoints near the band under it, both hold from a scan input (8.843 and 9.950 ps) | `make leakage-report` | open, listed in `signoff/pending` |
 | frozen release 1.1 | ports, logic, clock tree, placement, pins, pin order, outline and every routing and via layer | 0 added, 0 removed, 0 moved, 0 rerouted, 38,741 resized (goal at most 48,384) | `signoff run`, frozen and goals | closed |
 | power | at most 56.75 mW, release 1.1's less half the TT leakage that the swap can reach | 55.88 mW (release 1.1: 56.78) | `signoff run`, power and goals | closed |
 | SLVT share and flavor mix | SLVT at most 35% | 0.7% SLVT, 42,217 RVT and 10,595 LVT logic cells | `make check-util` | closed |
-| hand-off views | committed views equal the built ones | `eco/leakage_recovery/views/` | `signoff run`, rebuilt | closed |
+| hand-off views | committed views equal the built ones | `eco/leakage_recovery/views/`; LEF and pin table byte-equal to release 1.1's, SDC references moved by at most 0.05 ps | `signoff run`, rebuilt; `make check-views` | closed |
+| masters only | every place and wire of release 1.1, masters as the swap list says | equal, 38,741 masters changed | `make leakage-compare-db` | closed |
 
 ## What is closed and what is open
 
@@ -69,6 +70,7 @@ Open:
 - The SDC views of release 1.1 are not byte-equal to release 1.0's. Their clock references moved by 0.06 ps (`clk`) and 0.31 ps (`cfg_clk`) at SS, because the new sinks and rerouted leaf wires moved the mean clock arrival that the port budgets are counted from (`runs/eco_clamp.rst`).
 - The patch's cones were chosen by comparing the two netlists over random inputs. That choice is not a proof; the proof that the patched layout equals the 1.1 netlist and RTL is sign-off's `equiv` and `rtl` in the ECO's configuration.
 - The lock check of the ECO's configuration compares the locked files but has no locked limits file of its own name to require. It includes `signoff/osoyoos_me.limits.toml`, the same locked file as release 1.0.
+- Release 1.2 has not yet been built and signed off by a clean `make signoff` from an export without history, together with releases 1.0 and 1.1. That run takes over three hours here, longer than was left, so release 1.2's sign-off rests on the working build (`runs/leakage_recovery.rst`).
 - Release 1.2: two hold paths from scan inputs fall under the 10 ps guard band at FF (8.843 ps in func mode and 9.950 ps in shift mode, 10.056 and 11.705 ps in release 1.1), and are listed in `signoff/pending`, which `make leakage-report` reads. The swapped flops moved the mean clock arrival, so the SDC counts the scan-input budgets from a register whose clock arrives about 1.2 ps earlier. The swap reads each mode's SDC once, before any swap, so it could not see this; sign-off's hold at those endpoints is still above release 1.1's worst +5.148 ps.
 - Release 1.2's swap sessions time two corners in one session, which is within 0.32 ps of sign-off on release 1.1 but cannot re-pick the port budgets' reference register. The judgement of record is `make leakage-report`, one session for each mode and corner as sign-off runs them.
 - The swap tries single cells only for the 2,000 leakiest left after the rounds (1,591 kept), since each trial takes about a tenth of a second. The leakage figures are OpenSTA's, weighted by state with the default activity; a side calculation from the kit's average leakage gave about 40% more for combinational cells. Decaps keep LVT masters, since the kit gives them no Liberty view and so no leakage figure. Release 1.2 was not part of a clean run from an export, and `make signoff` signs it off after release 1.1 and before release 1.0.
@@ -95,17 +97,17 @@ The test command is
 
     make ci
 
-which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff validate` on release 1.2's configuration and the self-test of its timing comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, and the floorplan and scan check with its self-test. It took 10.7 minutes on a clean clone of commit 19e4c6e. `bash .ci/run` installs what is missing and calls it.
+which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-test of release 1.2's timing comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 10.7 minutes on a clean clone of commit 19e4c6e. `bash .ci/run` installs what is missing and calls it.
 
 Release 1.0 in `build/flow`: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make eco`, `make gds`, `make views`, `make views-commit` (copies the small views to `views/`), `make layout-png` and `make runs/layout.png`.
 
 Release 1.1 in `build/clamp_flags`: `make clamp-source` (the patched copy), `clamp-synth`, `clamp-patch`, `clamp-route`, `clamp-timing`, `clamp-finish`, `clamp-views`, `clamp-views-commit` (to `eco/clamp_flags/views/`), `clamp-report` (timing of the patch's paths), `clamp-pictures` (`runs/patch.png`), `clamp-test-model` and `clamp-function` (what CI runs on the copy), and `signoff-clamp`.
 
-Release 1.2 in `build/leakage_recovery`: `make leakage-swap` (the swap, after timing release 1.1 in each mode and corner), `leakage-finish`, `leakage-views`, `leakage-views-commit` (to `eco/leakage_recovery/views/`), `leakage-report` (both releases' endpoints against the guard band), `leakage-analysis` (the reach at each corner and the guard band against release 1.1's sign-off run), `leakage-vt-layers` (the threshold-voltage rules of the kit), `leakage-pictures` (`runs/flavors.png`) and `signoff-leakage`.
+Release 1.2 in `build/leakage_recovery`: `make leakage-swap` (the swap, after timing release 1.1 in each mode and corner), `leakage-finish`, `leakage-views`, `leakage-views-commit` (to `eco/leakage_recovery/views/`), `leakage-report` (both releases' endpoints against the guard band), `leakage-compare-db` (places, wires and masters against release 1.1, with a `-selftest`), `leakage-analysis` (the reach at each corner and the guard band against release 1.1's sign-off run), `leakage-vt-layers` (the threshold-voltage rules of the kit), `leakage-pictures` (`runs/flavors.png`) and `signoff-leakage`.
 
 Sign-off: `make signoff` (every release from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The release bars are `signoff run signoff/osoyoos_me.toml --release`, `signoff run signoff/osoyoos_me_clamp.toml --release` and `signoff run signoff/osoyoos_me_leakage.toml --release`.
 
-Checks: `make check-views` and `check-views-selftest` read the committed views as the integrator does, and the project's own checks are `make check-reset check-scan check-util check-patch check-fanout check-stages check-leakage`. `CHECK_ODB=` names the database, `CHECK_CHAINS=` its chain record (placement's by default) and `CHECK_COPY=` a project copy whose RTL check-reset reads. Each but check-patch has a `-selftest` that must fail on a bad input, and check-patch's bad input is a planted fault. `check-leakage-selftest` runs on release 1.1's routed database, so it stays out of CI. Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
+Checks: `make check-views` and `check-views-selftest` read the committed views as the integrator does, and the project's own checks are `make check-reset check-scan check-util check-patch check-fanout check-stages check-leakage`. `CHECK_ODB=` names the database, `CHECK_CHAINS=` its chain record (placement's by default) and `CHECK_COPY=` a project copy whose RTL check-reset reads. Each but check-patch has a `-selftest` that must fail on a bad input, and check-patch's bad input is a planted fault. `check-leakage-selftest` runs on release 1.1's routed database, so CI runs `check-leakage-placed-selftest` on the placed database instead. Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
