@@ -123,7 +123,7 @@ Swap
 
 The func session took 19.7 minutes at 6 threads and 2.4 GB, and the shift session 1 minute. 38,741 cells went to RVT, 6,044 of them flops. The one driver that went back had taken the slew at ``_80189_/A`` 0.26 ps over the 320 ps limit. Worst setup slack at SS rose from +5.56 to +6.03 ps, since the RVT pins on the critical nets load them less. ``flow/finish.tcl`` and ``flow/handoff.tcl`` then ran unchanged on the swapped database. The GDS holds 175 cell layouts, 40 more than release 1.1's, the RVT twins in use.
 
-Two earlier tries are not in the release. The first swapped back the whole fan-in cone of each failing endpoint, which kept only 29,522 cells; the halving search kept 38,741. Both had to learn that a swapped load changes a side input's slew, and a side input's slew the path's, so the swap-back search reaches past the path's own nets. The sessions that chose and checked the swaps ran with the same script at 6 threads in a separate folder, and the results were copied into ``build/leakage_recovery``; a later ``make leakage-swap`` at the pinned 8 threads gave the same first seven rounds before it was stopped.
+Two earlier tries are not in the release. The first swapped back the whole fan-in cone of each failing endpoint, which kept only 29,522 cells; the halving search kept 38,741. Both had to learn that a swapped load changes a side input's slew, and a side input's slew the path's, so the swap-back search reaches past the path's own nets. The sessions that chose and checked the swaps ran with the same script at 6 threads in a separate folder, and the results were copied into ``build/leakage_recovery``. ``make leakage-swap LEAK_DIR=build/leak_verify`` then ran the whole stage at the pinned 8 threads from commit f6671c7's scripts (17 minutes for the func session, 1 for shift) and wrote both swap lists and the swapped database byte-equal to the release's.
 
 Sign-off
 --------

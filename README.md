@@ -73,7 +73,7 @@ Open:
 - Release 1.2 has not yet been built and signed off by a clean `make signoff` from an export without history, together with releases 1.0 and 1.1. That run takes over three hours here, longer than was left, so release 1.2's sign-off rests on the working build (`runs/leakage_recovery.rst`).
 - Release 1.2: two hold paths from scan inputs fall under the 10 ps guard band at FF (8.843 ps in func mode and 9.950 ps in shift mode, 10.056 and 11.705 ps in release 1.1), and are listed in `signoff/pending`, which `make leakage-report` reads. The swapped flops moved the mean clock arrival, so the SDC counts the scan-input budgets from a register whose clock arrives about 1.2 ps earlier. The swap reads each mode's SDC once, before any swap, so it could not see this; sign-off's hold at those endpoints is still above release 1.1's worst +5.148 ps.
 - Release 1.2's swap sessions time two corners in one session, which is within 0.32 ps of sign-off on release 1.1 but cannot re-pick the port budgets' reference register. The judgement of record is `make leakage-report`, one session for each mode and corner as sign-off runs them.
-- The swap tries single cells only for the 2,000 leakiest left after the rounds (1,591 kept), since each trial takes about a tenth of a second. The leakage figures are OpenSTA's, weighted by state with the default activity; a side calculation from the kit's average leakage gave about 40% more for combinational cells. Decaps keep LVT masters, since the kit gives them no Liberty view and so no leakage figure. Release 1.2 was not part of a clean run from an export, and `make signoff` signs it off after release 1.1 and before release 1.0.
+- The swap was chosen in a separate folder at 6 threads and copied into `build/leakage_recovery`; `make leakage-swap` at the pinned 8 threads, run afterwards into another folder, wrote the same swap lists and a byte-equal database. The swap tries single cells only for the 2,000 leakiest left after the rounds (1,591 kept), since each trial takes about a tenth of a second. The leakage figures are OpenSTA's, weighted by state with the default activity; a side calculation from the kit's average leakage gave about 40% more for combinational cells. Decaps keep LVT masters, since the kit gives them no Liberty view and so no leakage figure. Release 1.2 was not part of a clean run from an export, and `make signoff` signs it off after release 1.1 and before release 1.0.
 - Release 1.2's make file, `eco/leakage_recovery/leakage.mk`, repeats the views recipe and the logged step of `eco/clamp_flags/eco.mk` and `flow/backend.mk`, which are locked as released.
 - The ECO's make file repeats two short recipes of `flow/backend.mk` (the logged step and the sign-off step) and keeps its own copy of the detailed-route handling of `flow/eco.tcl` (`eco/clamp_flags/detail_route.tcl`), since `flow/` must stay as release 1.0 has it.
 
@@ -97,7 +97,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-test of release 1.2's timing comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 10.7 minutes on a clean clone of commit 19e4c6e. `bash .ci/run` installs what is missing and calls it.
+which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-test of release 1.2's timing comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 10.1 minutes on a clean clone of commit 2b58373. `bash .ci/run` installs what is missing and calls it.
 
 Release 1.0 in `build/flow`: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make eco`, `make gds`, `make views`, `make views-commit` (copies the small views to `views/`), `make layout-png` and `make runs/layout.png`.
 
