@@ -187,7 +187,7 @@ The leakage fell to 41% of release 1.1's at SS, under the aim of half. The power
    listed as pending: shift fast min u_search.u_interp.previous[404]_reg/SI 9.950 ps (start 11.705)
    compare-timing: OPEN, 2 endpoints under their bounds, each listed as pending
 
-Both misses are hold paths from a scan input to the first register of a chain. A fresh session re-reads the SDC, which counts the input budget from the register nearest the mean clock arrival. The swapped flops load the leaf clock nets less, so that register changed and its clock now arrives 1.2 ps earlier at FF (``u_search.u_interp.previous[440]_reg`` at 185.685 ps in release 1.1, ``u_ref_buffer.ref_data[156]_reg`` at 184.437 ps in release 1.2). The swap's sessions read each SDC once, before any swap, and so kept the old register and saw 9.98 ps at the first endpoint. At the second, the first register of chain 4 also became RVT, whose scan input needs more hold time. Swapping cells on the first path back cannot mend it, since its data path is the flow's RVT hold buffers. Putting the chain's first register back might mend the second, which was not tried. Both stay in ``signoff/pending`` with their figures, and sign-off's hold at FF is +5.239 ps at its worst endpoint.
+Both misses are hold paths from a scan input to the first register of a chain. A fresh session re-reads the SDC, which counts the input budget from the register nearest the mean clock arrival. The swapped flops load the leaf clock nets less, so that register changed and its clock now arrives 1.2 ps earlier at FF (``u_search.u_interp.previous[440]_reg`` at 185.685 ps in release 1.1, ``u_ref_buffer.ref_data[156]_reg`` at 184.437 ps in release 1.2). The swap's sessions read each SDC once, before any swap, and so kept the old register and saw 9.98 ps at the first endpoint. At the second, the first register of chain 4 also became RVT, whose scan input needs more hold time. Swapping cells on the first path back cannot mend it, since its data path is the flow's RVT hold buffers. Putting the chain's first register back mends the second: on a scratch copy of the swapped database with only ``u_search.u_interp.previous[404]_reg`` back in LVT, the same session gave 11.906 ps in shift mode and 12.994 ps in func mode, and every other figure stayed as it was. That copy is not the release, since the repair is not yet a scripted stage. Both stay in ``signoff/pending`` with their figures, and sign-off's hold at FF is +5.239 ps at its worst endpoint.
 
 .. list-table:: Endpoints by slack band in func mode, from the sign-off runs of release 1.1 (``--only timing``) and release 1.2
    :header-rows: 1

@@ -71,7 +71,7 @@ Open:
 - The patch's cones were chosen by comparing the two netlists over random inputs. That choice is not a proof; the proof that the patched layout equals the 1.1 netlist and RTL is sign-off's `equiv` and `rtl` in the ECO's configuration.
 - The lock check of the ECO's configuration compares the locked files but has no locked limits file of its own name to require. It includes `signoff/osoyoos_me.limits.toml`, the same locked file as release 1.0.
 - Release 1.2 has not yet been built and signed off by a clean `make signoff` from an export without history, together with releases 1.0 and 1.1. That run takes over three hours here, longer than was left, so release 1.2's sign-off rests on the working build (`runs/leakage_recovery.rst`).
-- Release 1.2: two hold paths from scan inputs fall under the 10 ps guard band at FF (8.843 ps in func mode and 9.950 ps in shift mode, 10.056 and 11.705 ps in release 1.1), and are listed in `signoff/pending`, which `make leakage-report` reads. The swapped flops moved the mean clock arrival, so the SDC counts the scan-input budgets from a register whose clock arrives about 1.2 ps earlier. The swap reads each mode's SDC once, before any swap, so it could not see this; sign-off's hold at those endpoints is still above release 1.1's worst +5.148 ps.
+- Release 1.2: two hold paths from scan inputs fall under the 10 ps guard band at FF (8.843 ps in func mode and 9.950 ps in shift mode, 10.056 and 11.705 ps in release 1.1), and are listed in `signoff/pending`, which `make leakage-report` reads. The swapped flops moved the mean clock arrival, so the SDC counts the scan-input budgets from a register whose clock arrives about 1.2 ps earlier. The swap reads each mode's SDC once, before any swap, so it could not see this. Putting chain 4's first register back in LVT mends the second path (11.906 ps on a scratch copy), which a scripted repair stage that re-reads the SDC on the swapped database should do; sign-off's hold at those endpoints is still above release 1.1's worst +5.148 ps.
 - Release 1.2's swap sessions time two corners in one session, which is within 0.32 ps of sign-off on release 1.1 but cannot re-pick the port budgets' reference register. The judgement of record is `make leakage-report`, one session for each mode and corner as sign-off runs them.
 - The swap was chosen in a separate folder at 6 threads and copied into `build/leakage_recovery`; `make leakage-swap` at the pinned 8 threads, run afterwards into another folder, wrote the same swap lists and a byte-equal database. The swap tries single cells only for the 2,000 leakiest left after the rounds (1,591 kept), since each trial takes about a tenth of a second. The leakage figures are OpenSTA's, weighted by state with the default activity; a side calculation from the kit's average leakage gave about 40% more for combinational cells. Decaps keep LVT masters, since the kit gives them no Liberty view and so no leakage figure. Release 1.2 was not part of a clean run from an export, and `make signoff` signs it off after release 1.1 and before release 1.0.
 - Release 1.2's make file, `eco/leakage_recovery/leakage.mk`, repeats the views recipe and the logged step of `eco/clamp_flags/eco.mk` and `flow/backend.mk`, which are locked as released.
