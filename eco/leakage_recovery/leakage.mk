@@ -10,6 +10,9 @@ LEAK_THREADS := 8
 LEAK_CONFIG := signoff/osoyoos_me_leakage.toml
 LEAK_SIGNOFF_OUT ?= build/signoff/osoyoos_me_leakage
 
+# Modes and corners as sign-off times them, a session each
+LEAK_VIEWS_TIMING := func_slow func_fast shift_slow shift_fast
+
 # Guard band in ps, from the plan (Release 1.2 change)
 LEAK_GUARD_PS := 10
 
@@ -34,8 +37,8 @@ LEAK_TCL = THREADS=$(LEAK_THREADS) LIBS_FAST='$(LIBS_FAST_UNIQUE)' $(OPENROAD) -
 
 # Swap
 # The routed release 1.1 and its extracted parasitics, which the swap leaves valid, since
-# no wire changes. The result is written where the release's finish script reads it.
-$(LEAK_DIR)/6_eco.hash: $(LEAK)/swap.tcl $(LEAK)/scenes.tcl $(LEAK)/report.tcl $(BACKEND_TIMING) $(LEAK_START) $(LEAK_SPEF) FORCE
+# no wire changes.
+$(LEAK_DIR)/6_swap.hash: $(LEAK)/swap.tcl $(LEAK)/scenes.tcl $(LEAK)/report.tcl $(BACKEND_TIMING) $(LEAK_START) $(LEAK_SPEF) FORCE
 	$(call input_hash,$(BACKEND_SETTINGS) LEAK_GUARD_PS=$(LEAK_GUARD_PS) LEAK_SINGLE_LIMIT=$(LEAK_SINGLE_LIMIT))
 
 # The func session chooses the swaps, and the shift session applies them to the same start
@@ -44,10 +47,52 @@ LEAK_SWAP_ENV = BUILD_DIR=$(LEAK_DIR) START_DB=$(LEAK_START) SPEF=$(LEAK_SPEF) G
 	SINGLE_LIMIT=$(LEAK_SINGLE_LIMIT) \
 	SWAP_LIST=$(LEAK_DIR)/swaps_func.tsv
 
-$(LEAK_DIR)/6_eco.odb $(LEAK_DIR)/swaps_shift.tsv $(LEAK_DIR)/reach.tsv &: $(LEAK_DIR)/6_eco.hash
+$(LEAK_DIR)/6_swap.odb $(LEAK_DIR)/swaps_shift.tsv $(LEAK_DIR)/reach.tsv &: $(LEAK_DIR)/6_swap.hash
 	$(call leak_timing,$(LEAK_START),start)
 	$(call leak_step,6_swap_func,$(LEAK_SWAP_ENV) SWAP_MODE=func $(LEAK_TCL) $(LEAK)/swap.tcl)
-	$(call leak_step,6_swap_shift,$(LEAK_SWAP_ENV) SWAP_MODE=shift $(LEAK_TCL) $(LEAK)/swap.tcl)
+	$(call leak_step,6_swap_shift,$(LEAK_SWAP_ENV) SWAP_MODE=shift OUT_DB=$(LEAK_DIR)/6_swap.odb \
+		$(LEAK_TCL) $(LEAK)/swap.tcl)
+
+# Repair
+# The swap sessions read each SDC once, before the swaps, but the SDC picks the port
+# budgets' reference register by the clock arrivals, which the swapped flops move. Repair
+# sessions read the swapped database and the SDC afresh, one mode at one corner as
+# sign-off times it, and swap back what that timing can't take, against the same bounds
+# as make leakage-report. A swap back moves the arrivals again, so rounds go on until one
+# swaps nothing back. The result is written where the release's finish script reads it.
+LEAK_REPAIR_ROUNDS := 3
+LEAK_REPAIR_DIR := $(LEAK_DIR)/repair
+
+$(LEAK_DIR)/6_eco.hash: $(LEAK)/swap.tcl $(LEAK)/scenes.tcl $(LEAK_DIR)/6_swap.odb $(LEAK_DIR)/swaps_shift.tsv \
+		$(addprefix $(LEAK_DIR)/timing/start_,$(addsuffix .tsv,$(LEAK_VIEWS_TIMING))) FORCE
+	$(call input_hash,$(BACKEND_SETTINGS) LEAK_GUARD_PS=$(LEAK_GUARD_PS) LEAK_REPAIR_ROUNDS=$(LEAK_REPAIR_ROUNDS))
+
+$(LEAK_DIR)/6_eco.odb $(LEAK_DIR)/swaps_final.tsv &: $(LEAK_DIR)/6_eco.hash
+	@rm -rf $(LEAK_REPAIR_DIR) && mkdir -p $(LEAK_REPAIR_DIR)
+	@cp $(LEAK_DIR)/6_swap.odb $(LEAK_REPAIR_DIR)/0.odb
+	@cp $(LEAK_DIR)/swaps_shift.tsv $(LEAK_REPAIR_DIR)/0.tsv
+	@step=0; settled=0; \
+	for round in $$(seq $(LEAK_REPAIR_ROUNDS)); do \
+		before=$$(wc -l < $(LEAK_REPAIR_DIR)/$$step.tsv); \
+		for view in $(LEAK_VIEWS_TIMING); do \
+			next=$$((step + 1)); \
+			log=$(LEAK_REPAIR_DIR)/$$next.$$view.log; \
+			BUILD_DIR=$(LEAK_REPAIR_DIR) START_DB=$(LEAK_REPAIR_DIR)/$$step.odb SPEF=$(LEAK_SPEF) \
+				GUARD_PS=$(LEAK_GUARD_PS) SWAP_MODE=$${view%_*} REPAIR_CORNER=$${view#*_} \
+				START_BOUNDS=$(LEAK_DIR)/timing/start_$$view.tsv SWAP_LIST=$(LEAK_REPAIR_DIR)/$$step.tsv \
+				OUT_DB=$(LEAK_REPAIR_DIR)/$$next.odb \
+				$(LEAK_TCL) $(LEAK)/swap.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+			mv $(LEAK_REPAIR_DIR)/swaps_$$view.tsv $(LEAK_REPAIR_DIR)/$$next.tsv; \
+			grep '^swap: \(unmended\|[0-9]* cells swapped back\|.* end \)' $$log | sed "s/^swap:/swap: round $$round $$view:/"; \
+			rm $(LEAK_REPAIR_DIR)/$$step.odb; \
+			step=$$next; \
+		done; \
+		if [ $$(wc -l < $(LEAK_REPAIR_DIR)/$$step.tsv) -eq $$before ]; then settled=1; break; fi; \
+	done; \
+	if [ $$settled -ne 1 ]; then echo "swap: repair still swapping back after $(LEAK_REPAIR_ROUNDS) rounds"; exit 1; fi; \
+	mv $(LEAK_REPAIR_DIR)/$$step.odb $(LEAK_DIR)/6_eco.odb; \
+	cp $(LEAK_REPAIR_DIR)/$$step.tsv $(LEAK_DIR)/swaps_final.tsv; \
+	echo "swap: repair settled, $$(($$(wc -l < $(LEAK_DIR)/swaps_final.tsv) - 1)) cells swapped to RVT"
 
 leakage-swap: $(LEAK_DIR)/6_eco.odb
 
@@ -92,7 +137,6 @@ leakage-views-commit: $(LEAK_VIEW_FILES)
 # slack where that was already under it. Release 1.1 is timed with the swap, and the
 # swapped database afresh on every call, so that a damaged one is judged too. The target
 # has no prerequisite that could start a build.
-LEAK_VIEWS_TIMING = func_slow func_fast shift_slow shift_fast
 LEAK_REPORT_TCL = THREADS=4 LIBS_FAST='$(LIBS_FAST_UNIQUE)' GUARD_PS=$(LEAK_GUARD_PS) SPEF=$(LEAK_SPEF) \
 	$(OPENROAD) -no_init -no_splash -threads 4 -exit
 
@@ -143,10 +187,10 @@ leakage-analysis: $(LEAK_DIR)/reach.tsv $(LEAK_DIR)/all_rvt.odb $(LEAKAGE_LIBS)
 LEAK_COMPARE_DB = $(OPENROAD) -python -no_init -no_splash -threads 2 -exit $(LEAK)/compare_db.py $(LEAK_START)
 
 leakage-compare-db:
-	$(LEAK_COMPARE_DB) $(LEAK_DIR)/6_final.odb $(LEAK_DIR)/swaps_shift.tsv
+	$(LEAK_COMPARE_DB) $(LEAK_DIR)/6_final.odb $(LEAK_DIR)/swaps_final.tsv
 
 leakage-compare-db-selftest: $(LEAK_DIR)/all_rvt.odb
-	$(call expect_fail,compare-db,$(LEAK_COMPARE_DB) $< $(LEAK_DIR)/swaps_shift.tsv,[0-9]+ differences beyond the swap list)
+	$(call expect_fail,compare-db,$(LEAK_COMPARE_DB) $< $(LEAK_DIR)/swaps_final.tsv,[0-9]+ differences beyond the swap list)
 
 # Threshold-voltage layers of the kit's twins
 leakage-vt-layers:

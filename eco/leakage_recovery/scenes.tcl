@@ -6,22 +6,28 @@
 # hold at FF are those that sign-off times and the other two are a little pessimistic.
 # OpenSTA's modes could hold both SDC files in one session, but with a mode for each
 # corner it crashed here while reading the SDC.
-proc read_timing {mode spef} {
-    define_corners slow fast
-    foreach lib [concat $::env(LIBS_SLOW) $::env(SRAM_LIB)] {
-        read_liberty -corner slow $lib
+# With a corner named, only that corner is loaded and the SDC takes its own figures for
+# it, as sign-off and report.tcl time it. The SDC then also picks the port budgets'
+# reference register at that corner alone, as sign-off does.
+proc read_timing {mode spef {corner ""}} {
+    set corners [expr {$corner eq "" ? {slow fast} : [list $corner]}]
+    define_corners {*}$corners
+    foreach scene $corners {
+        set libs [expr {$scene eq "slow" ? $::env(LIBS_SLOW) : $::env(LIBS_FAST)}]
+        foreach lib [concat $libs $::env(SRAM_LIB)] {
+            read_liberty -corner $scene $lib
+        }
     }
-    foreach lib [concat $::env(LIBS_FAST) $::env(SRAM_LIB)] {
-        read_liberty -corner fast $lib
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+    foreach scene $corners {
+        read_spef -corner $scene $spef
     }
     set ::clock_tree_built 1
-    set ::env(TIMING_ROLE) slow
+    set ::env(TIMING_ROLE) [expr {$corner eq "" ? "slow" : $corner}]
     source [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
-    set_timing_derate -cell_delay -early 0.85 [get_lib_cells */$::env(SRAM)]
-    set ::timing_scenes {slow fast}
+    if {$corner eq ""} {
+        set_timing_derate -cell_delay -early 0.85 [get_lib_cells */$::env(SRAM)]
+    }
+    set ::timing_scenes $corners
 }
 
 # Endpoints under a bound, as {scene side pin slack}, slack in ps

@@ -1,12 +1,17 @@
 # Osoyoos-ME leakage recovery: LVT cells to their RVT twins on the routed release 1.1
 # The func session makes the swaps. The shift session applies them to the same start and
-# swaps back what shift mode can't take.
+# swaps back what shift mode can't take. Repair sessions (REPAIR_CORNER set) start from
+# the swapped database, time one mode at one corner as sign-off does, with the SDC read
+# afresh, and swap back what that timing can't take.
 set build $::env(BUILD_DIR)
 set guard $::env(GUARD_PS)
 set mode $::env(SWAP_MODE)
+set repair_corner [expr {[info exists ::env(REPAIR_CORNER)] ? $::env(REPAIR_CORNER) : ""}]
+set repair [expr {$repair_corner ne ""}]
+set tag [expr {$repair ? "${mode}_$repair_corner" : $mode}]
 read_db $::env(START_DB)
 source eco/leakage_recovery/scenes.tcl
-read_timing $mode $::env(SPEF)
+read_timing $mode $::env(SPEF) $repair_corner
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -246,11 +251,16 @@ proc clock_cells_of {item} {
     return $cells
 }
 
+# A repair session's bounds come from a table in 0.001 ps, so it rounds slack the same way.
+proc judged {slack} {
+    expr {$::repair ? double([format %.3f $slack]) : $slack}
+}
+
 proc endpoint_ok {item} {
     lassign $item scene side pin
     set path [lindex [find_timing_paths -scenes $scene -path_delay $side -to [get_pins $pin] \
         -group_path_count 1 -endpoint_path_count 1] 0]
-    expr {[get_property $path slack] >= [bound_of $scene $side $pin]}
+    expr {[judged [get_property $path slack]] >= [bound_of $scene $side $pin]}
 }
 
 proc revert {names} {
@@ -291,35 +301,97 @@ proc revert_needed {item names} {
     return [concat $half [revert_needed $item $rest]]
 }
 
+# Registers on the clock nets of the registers that the port budgets refer to, whose
+# clock arrival moves every port path's budget
+proc reference_clock_cells {} {
+    set cells {}
+    foreach key [array names ::clock_arrival::chosen] {
+        foreach member [get_pins -of_objects [get_nets -of_objects $::clock_arrival::chosen($key)]] {
+            lappend cells [get_full_name [get_cells -of_objects $member]]
+        }
+    }
+    return $cells
+}
+
+# Swaps back one cell of a set if one alone mends the endpoint, tried in the order that
+# the reaches found them, or else what the halving finds
+proc revert_fewest {item names} {
+    if {[llength $names] <= 200} {
+        foreach name $names {
+            if {[mends $item [list $name]]} {
+                revert [list $name]
+                return [list $name]
+            }
+        }
+    }
+    revert_needed $item $names
+}
+
+# Whether swapping back every cell of a set mends an endpoint; the cells stay swapped
+proc mends {item names} {
+    global swapped
+    foreach name $names {
+        swap_to $name [dict get $swapped $name]
+    }
+    set mended [endpoint_ok $item]
+    foreach name $names {
+        swap_to $name [twin_of [dict get $swapped $name]]
+    }
+    return $mended
+}
+
 # Swaps back cells of a set until no path ends under its bound. For each endpoint the
 # search starts with the cells on the nets of its worst path, side inputs included,
 # then takes the registers that share its clock nets, which move its clock arrival,
-# and then its whole fan-in cone, where a slower slew on any side input reaches the path.
+# then the registers on the port budgets' reference clock nets, and then its whole
+# fan-in cone, where a slower slew on any side input reaches the path.
+# A swap session takes each reach in turn and swaps back what it needs of it. A repair
+# session widens the set reach by reach and swaps back only from the first set that mends
+# the endpoint as a whole; an endpoint that no set mends keeps every cell swapped and is
+# listed.
 proc swap_back {names} {
-    global swapped
+    global swapped repair unmended
     set back 0
     set passes 0
     while {[llength [set failing [violations]]]} {
         incr passes
         set undone 0
         foreach item $failing {
-            foreach reach {path clock cone} {
+            set widened {}
+            foreach reach {path clock reference cone} {
                 if {[endpoint_ok $item]} {
                     break
                 }
                 switch $reach {
                     path { set found [path_cells $item] }
                     clock { set found [clock_cells_of $item] }
+                    reference { set found [reference_clock_cells] }
                     cone { set found [fanin_cells [lindex $item 2]] }
                 }
                 set found [lmap name [lsort -unique $found] \
                     {expr {[dict exists $names $name] && [dict exists $swapped $name] ? $name : [continue]}}]
-                if {[llength $found]} {
+                if {$repair} {
+                    foreach name $found {
+                        if {$name ni $widened} {
+                            lappend widened $name
+                        }
+                    }
+                    if {[llength $found] && [mends $item $widened]} {
+                        incr undone [llength [revert_fewest $item $widened]]
+                        break
+                    }
+                } elseif {[llength $found]} {
                     incr undone [llength [revert_needed $item $found]]
                 }
             }
+            if {$repair && ![endpoint_ok $item]} {
+                dict set unmended [lrange $item 0 2] [lindex $item 3]
+            }
         }
         incr back $undone
+        if {$repair && !$undone} {
+            break
+        }
         if {!$undone} {
             foreach item [lrange $failing 0 9] {
                 puts "swap: under its bound with no swapped cell in reach, $item"
@@ -342,18 +414,40 @@ dict for {scene sides} $start_worst {
 # Endpoints that start under the guard band may not lose any slack, and no other endpoint
 # may drop under it. Sign-off rounds slack to 0.001 ps, so even a loss far below that can
 # take a worst figure under release 1.1's.
+# A repair session takes these bounds from release 1.1's timing at its mode and corner
+# (START_BOUNDS, report.tcl's table), which make leakage-report compares with too.
 set tolerance 0.0
 set start_under {}
-set table [open $build/start_swap_$mode.tsv w]
+set unmended {}
+set table [open $build/start_swap_$tag.tsv w]
 puts $table "mode\tcorner\tside\tendpoint\tslack_ps"
 foreach item [endpoints_below [expr {$guard + 40.0}]] {
     lassign $item scene side pin slack
     puts $table [format "%s\t%s\t%s\t%s\t%.3f" $mode $scene $side $pin $slack]
-    if {$slack < $guard} {
+    if {$slack < $guard && !$repair} {
         dict set start_under [list $scene $side $pin] $slack
     }
 }
 close $table
+if {$repair} {
+    set bounds [open $::env(START_BOUNDS)]
+    if {[gets $bounds] ne "mode\tcorner\tside\tendpoint\tslack_ps"} {
+        error "swap: $::env(START_BOUNDS) has no header"
+    }
+    while {[gets $bounds line] >= 0} {
+        if {[llength [set row [split $line \t]]] != 5} {
+            error "swap: unreadable line in $::env(START_BOUNDS): $line"
+        }
+        lassign $row row_mode scene side pin slack
+        if {$row_mode ne $mode || $scene ne $repair_corner} {
+            error "swap: $::env(START_BOUNDS) is not of $mode at $repair_corner: $line"
+        }
+        if {$slack < $guard} {
+            dict set start_under [list $scene $side $pin] $slack
+        }
+    }
+    close $bounds
+}
 puts "swap: [dict size $start_under] scene endpoints start under the guard band of $guard ps"
 
 proc bound_of {scene side pin} {
@@ -369,7 +463,7 @@ proc violations {{through {}}} {
     set found {}
     foreach item [endpoints_below $::guard $through] {
         lassign $item scene side pin slack
-        if {$slack < [bound_of $scene $side $pin]} {
+        if {[judged $slack] < [bound_of $scene $side $pin] && ![dict exists $::unmended [list $scene $side $pin]]} {
             lappend found $item
         }
     }
@@ -384,7 +478,7 @@ puts "swap: $start_electrical slew and capacitance violations at the start"
 
 set swapped {}
 set rejected {}
-if {$mode eq "func"} {
+if {$mode eq "func" && !$repair} {
     # Reach
     # Every candidate's worst setup slack and leakage at SS come from one update each. The
     # delay that its twin adds is read with the candidate swapped among cells of its own
@@ -546,6 +640,19 @@ if {$mode eq "func"} {
         }
     }
     puts "swap: single cells, $kept_single of [llength $single] swapped"
+} elseif {$repair} {
+    # Swaps already in the database
+    set list [open $::env(SWAP_LIST)]
+    gets $list
+    while {[gets $list line] >= 0} {
+        lassign [split $line \t] name from to
+        if {[get_property [sta::find_instance $name] ref_name] ne $to || [twin_of $from] ne $to} {
+            error "swap: $name is not $to, or $to is not the twin of $from"
+        }
+        dict set swapped $name $from
+    }
+    close $list
+    puts "swap: [dict size $swapped] swaps in the database"
 } else {
     # Swaps of the func session
     set list [open $::env(SWAP_LIST)]
@@ -612,6 +719,12 @@ while {[electrical_count] > $start_electrical} {
 }
 
 # End figures
+dict for {key -} $unmended {
+    puts [format "swap: unmended, %s %s %s at %.3f ps, under its bound of %.3f" {*}$key \
+        [get_property [lindex [find_timing_paths -scenes [lindex $key 0] -path_delay [lindex $key 1] \
+            -to [get_pins [lindex $key 2]] -group_path_count 1 -endpoint_path_count 1] 0] slack] \
+        [bound_of {*}$key]]
+}
 set failing [violations]
 if {[llength $failing]} {
     foreach item [lrange $failing 0 9] {
@@ -624,7 +737,7 @@ dict for {scene sides} $end_worst {
     puts [format "swap: %s end %s setup %.2f hold %.2f ps" $mode $scene [dict get $sides max] [dict get $sides min]]
 }
 
-set list [open $build/swaps_$mode.tsv w]
+set list [open $build/swaps_$tag.tsv w]
 puts $list "instance\tfrom\tto"
 dict for {name master} $swapped {
     puts $list "$name\t$master\t[twin_of $master]"
@@ -633,7 +746,7 @@ close $list
 
 # Database
 # replace_cell changed the masters in OpenDB too, and no wire was touched.
-puts "swap: $mode session, [dict size $swapped] cells swapped to RVT"
-if {$mode eq "shift"} {
-    write_db $build/6_eco.odb
+puts "swap: $tag session, [dict size $swapped] cells swapped to RVT"
+if {$repair || $mode eq "shift"} {
+    write_db $::env(OUT_DB)
 }
