@@ -85,6 +85,7 @@ ci:
 	$(call timed,clamp-function)
 	$(call timed,leakage-lock)
 	$(call timed,compare-timing-selftest)
+	$(call timed,compare-lib-selftest)
 	$(call timed,place)
 	$(call timed,early)
 	$(call timed,checks-selftest)

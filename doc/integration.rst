@@ -312,7 +312,7 @@ Results of release 1.0 had 0 in bits 47:44, so a consumer that ignored those bit
 Changes in release 1.2
 ----------------------
 
-Release 1.2 lowers the block's leakage. It swaps 38,741 LVT cells of the routed release 1.1 to their RVT twins, which have the same size, pins and pin shapes, so no cell moves and no wire changes. The clock buffers and clock gates keep their masters, so the trees' insertion delay and skew stay as release 1.1's. The function, the ports and the registers are those of release 1.1.
+Release 1.2 lowers the block's leakage. It swaps 38,740 LVT cells of the routed release 1.1 to their RVT twins, which have the same size, pins and pin shapes, so no cell moves and no wire changes. The clock buffers and clock gates keep their masters, so the trees' insertion delay and skew stay as release 1.1's. The function, the ports and the registers are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -331,13 +331,13 @@ Release 1.2 lowers the block's leakage. It swaps 38,741 LVT cells of the routed 
      - +6.026 ps at SS, +5.239 ps at FF
    * - Liberty models
      - release 1.1's arcs
-     - setup and clock-to-output figures between 65 ps lower and 135 ps higher (median 31 ps higher at SS), where paths with room behind the ports were swapped; every port still meets its budget in the block's own timing
+     - 3,746 of 3,748 figures moved, between 65 ps lower and 135 ps higher at SS (median 31 ps higher) and between 21 ps lower and 46 ps higher at FF, most of all on the register port, whose paths had room to swap; every port still meets its budget in the block's own timing
    * - SDC views
      - clock references from release 1.1's trees
      - the same commands, with references that moved by at most 0.05 ps
    * - GDS and netlist
      - release 1.1's cells
-     - the same instances and wires, 38,741 of them with RVT masters (names ending ``_ASAP7_75t_R``)
+     - the same instances and wires, 38,740 of them with RVT masters (names ending ``_ASAP7_75t_R``)
    * - LEF, pin table, pin order, outline, bumps
      - as placed in the texture unit
      - unchanged, byte for byte

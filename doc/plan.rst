@@ -397,6 +397,8 @@ A candidate has room when its slack, less the delay that its twin adds at its ow
 
 The swap judges each change with its own timing, one mode at a time at SS and FF, on release 1.1's extracted parasitics. Its SRAM derates are the slow corner's with the early one at the fast corner's 0.85, so two of its four views are slightly pessimistic. On release 1.1 it was at most 0.32 ps more optimistic than sign-off at any endpoint within 50 ps of a limit (``eco/leakage_recovery/guard_band.py``), so the guard band is the floor of 10 ps. No endpoint may fall under it, and an endpoint that starts under it may not lose any slack at all. Sign-off rounds slack to 0.001 ps, and release 1.1's worst setup and hold slack lie less than 0.0001 ps above the rounding step, so even the smallest loss at those endpoints would show in the goals.
 
+The SDC counts each clock's port budgets from the register whose clock arrival is nearest the mean, and picks it when it is read. A swapped flop loads its leaf clock net differently, so the mean and the pick move with the swap, while the swap's sessions keep the pick that they read before it. After the swap, repair sessions therefore read the swapped database and the SDC afresh, each one mode at one corner as sign-off times them, and judge every endpoint against the same bounds, taken from release 1.1's timing at that mode and corner. Each failing endpoint is mended by the fewest cells swapped back from the widening reach of its path's nets, its clock nets, the reference register's clock net and its fan-in cone, and an endpoint that no swap back mends is listed. The sessions go round the four views until a round swaps nothing back.
+
 The goals of the sign-off configuration follow. A swap adds, removes and moves nothing and reroutes no net, so those four counts are at most 0. The resized cells are at most the 48,384 candidates. Setup and hold slack are at least release 1.1's +5.564 and +5.148 ps. Power is at most release 1.1's 56.78 mW less half of the TT leakage that the cells with room hold, so at most 56.75 mW. RVT cells also have smaller input capacitance and internal energy, so the dynamic power should fall as well, but that is not counted on. ``make check-leakage`` fails above 0.310 mW of standard-cell leakage at SS, half of release 1.1's.
 
 Cells of the three flavors may stand side by side in any order. The kit's deck has one rule on the threshold-voltage layers, VT.AUX.2, which forbids an overlap of LVT, SLVT and SRAM VT shapes and measures no width or spacing. Every LVT and SLVT cell draws its implant exactly on its boundary, and an RVT cell draws none, so no legal placement can overlap two of them. ``eco/leakage_recovery/vt_layers.py`` reads that from the kit's layouts and confirms it with the deck on rows that put every cell between two cells of another flavor.

@@ -125,6 +125,28 @@ The func session took 19.7 minutes at 6 threads and 2.4 GB, and the shift sessio
 
 Two earlier tries are not in the release. The first swapped back the whole fan-in cone of each failing endpoint, which kept only 29,522 cells; the halving search kept 38,741. Both had to learn that a swapped load changes a side input's slew, and a side input's slew the path's, so the swap-back search reaches past the path's own nets. The sessions that chose and checked the swaps ran with the same script at 6 threads in a separate folder, and the results were copied into ``build/leakage_recovery``. ``make leakage-swap LEAK_DIR=build/leak_verify`` then ran the whole stage at the pinned 8 threads from commit f6671c7's scripts (17 minutes for the func session, 1 for shift) and wrote both swap lists and the swapped database byte-equal to the release's.
 
+Repair
+------
+
+The swap's sessions read each SDC once, before any swap, so they keep the port budgets' reference register that release 1.1's clock arrivals gave. The SDC picks the register nearest the mean arrival, and the swapped flops load their leaf clock nets differently, so a session that reads the swapped database picks another one. ``make leakage-swap`` therefore goes on with repair sessions of the same script (``REPAIR_CORNER`` set): each reads the swapped database and the SDC afresh with one mode at one corner, as sign-off and ``make leakage-report`` time them, and judges every endpoint against the bounds of ``make leakage-report``, from release 1.1's timing at that mode and corner. A failing endpoint is mended by swapping back the fewest cells from the first reach that mends it as a whole, widening from its path's nets to its clock nets, the reference register's clock net and its fan-in cone; one cell alone is tried first, then halving. An endpoint that no swap back mends keeps every cell swapped and is listed. The sessions go round func and shift mode at SS and FF until a round swaps nothing back.
+
+It ran on 2026-12-24 from commit bd14f86 on the swapped database of the working build, about a minute a session, in two rounds::
+
+   swap: round 1 func_slow: 0 cells swapped back in 0 passes
+   swap: round 1 func_fast: 0 cells swapped back in 1 passes
+   swap: round 1 func_fast: unmended, fast min u_search.g_lane[8].u_lane.magnitude[16]_reg/SI at 8.843 ps, under its bound of 10.000
+   swap: round 1 shift_slow: 0 cells swapped back in 0 passes
+   swap: round 1 shift_fast: 1 cells swapped back in 1 passes
+   swap: round 1 shift_fast: shift end fast setup 589.86 hold 7.76 ps
+   swap: round 2 func_slow: 0 cells swapped back in 0 passes
+   swap: round 2 func_fast: 0 cells swapped back in 1 passes
+   swap: round 2 func_fast: unmended, fast min u_search.g_lane[8].u_lane.magnitude[16]_reg/SI at 8.843 ps, under its bound of 10.000
+   swap: round 2 shift_slow: 0 cells swapped back in 0 passes
+   swap: round 2 shift_fast: 0 cells swapped back in 0 passes
+   swap: repair settled, 38740 cells swapped to RVT
+
+The one cell swapped back is ``u_search.u_interp.previous[404]_reg``, the first register of scan chain 4, whose RVT twin needs more hold time at its scan input. With it in LVT, that input's hold path at FF has 11.906 ps in shift mode and 12.994 ps in func mode. The other path, from ``scan_in[6]`` to ``u_search.g_lane[8].u_lane.magnitude[16]_reg/SI``, is unchanged in its own cells and delays; it lost 1.157 ps because its budget is now counted from ``u_ref_buffer.ref_data[156]_reg``, whose clock arrives 1.2 ps earlier at FF than release 1.1's reference ``u_search.u_interp.previous[440]_reg``, while the mean that both stand nearest moved by 0.04 ps (the SDC views below). Swapping back the cells on its nets, its clock nets, the reference register's clock net or its whole fan-in cone did not bring it to 10 ps, so it stays in ``signoff/pending``. 38,740 cells stay in RVT, 6,043 of them flops; the standard cells leak 0.2515 mW at SS, as before the repair to the fourth figure. The swap sessions' choices are unchanged by the repair: the new reach finds no cell in them, since the reference registers' clock nets keep their masters there.
+
 Sign-off
 --------
 
@@ -175,19 +197,18 @@ The goals read 0 cells added, removed and moved, 0 nets rerouted and 38,741 cell
 
 The leakage fell to 41% of release 1.1's at SS, under the aim of half. The power fell by 0.91 mW, of which 0.04 mW is leakage and the rest the smaller input capacitance and internal energy of the RVT cells. The own checks passed on the swapped database: check-reset on release 1.1's patched RTL, check-scan against release 1.1's chain record, check-util (0.7% SLVT), check-fanout, check-stages and check-leakage (0.2515 mW at SS, ceiling 0.310). ``make check-leakage-selftest`` failed on release 1.1's database as it should, with 0.6193 mW above the ceiling, and ``make check-views`` read the committed views of release 1.2 and passed in both modes.
 
-``make leakage-report`` timed both releases in a session for each mode and corner and compared every endpoint within 30 ps of a limit::
+``make leakage-report`` timed both releases in a session for each mode and corner and compared every endpoint within 30 ps of a limit (working build, after the repair)::
 
    mode   corner side  start worst  end worst  under guard
    func   fast   min         5.148      5.239           46
    func   slow   max         5.564      6.026            1
    func   slow   min        26.319     26.586            0
-   shift  fast   min         5.457      7.755            6
+   shift  fast   min         5.457      7.755            5
    shift  slow   min        27.284     29.615            0
    listed as pending: func fast min u_search.g_lane[8].u_lane.magnitude[16]_reg/SI 8.843 ps (start 10.056)
-   listed as pending: shift fast min u_search.u_interp.previous[404]_reg/SI 9.950 ps (start 11.705)
-   compare-timing: OPEN, 2 endpoints under their bounds, each listed as pending
+   compare-timing: OPEN, 1 endpoints under their bounds, each listed as pending
 
-Both misses are hold paths from a scan input to the first register of a chain. A fresh session re-reads the SDC, which counts the input budget from the register nearest the mean clock arrival. The swapped flops load the leaf clock nets less, so that register changed and its clock now arrives 1.2 ps earlier at FF (``u_search.u_interp.previous[440]_reg`` at 185.685 ps in release 1.1, ``u_ref_buffer.ref_data[156]_reg`` at 184.437 ps in release 1.2). The swap's sessions read each SDC once, before any swap, and so kept the old register and saw 9.98 ps at the first endpoint. At the second, the first register of chain 4 also became RVT, whose scan input needs more hold time. Swapping cells on the first path back cannot mend it, since its data path is the flow's RVT hold buffers. Putting the chain's first register back mends the second: on a scratch copy of the swapped database with only ``u_search.u_interp.previous[404]_reg`` back in LVT, the same session gave 11.906 ps in shift mode and 12.994 ps in func mode, and every other figure stayed as it was. That copy is not the release, since the repair is not yet a scripted stage. Both stay in ``signoff/pending`` with their figures, and sign-off's hold at FF is +5.239 ps at its worst endpoint.
+The miss is a hold path from a scan input to the first register of a chain, and its cause is in the Repair section: the budget's reference register changed (``u_search.u_interp.previous[440]_reg`` at 185.685 ps in release 1.1, ``u_ref_buffer.ref_data[156]_reg`` at 184.437 ps in release 1.2, at FF). The swap's func session, which kept release 1.1's register, saw 9.98 ps there. Before the repair a second one was listed, ``u_search.u_interp.previous[404]_reg/SI`` at 9.950 ps in shift mode (11.705 in release 1.1), which the repair mended. Sign-off's hold at FF is +5.239 ps at its worst endpoint.
 
 .. list-table:: Endpoints by slack band in func mode, from the sign-off runs of release 1.1 (``--only timing``) and release 1.2
    :header-rows: 1
@@ -264,9 +285,22 @@ Comparison with release 1.1
 
 ``make leakage-compare-db`` (``eco/leakage_recovery/compare_db.py``) read both final databases::
 
-   compare-db: 134025 instances and 54548 nets compared, 38741 masters changed, 38741 in the swap list
+   compare-db: 134025 instances and 54548 nets compared, 38740 masters changed, 38740 in the swap list
    compare-db: PASS, every location, orientation and wire equal, and masters changed exactly as the swap list says
 
-Its self-test, against the copy with every candidate in RVT, failed with 9,668 differences beyond the swap list, as it should. Of the views, the LEF and the pin table are byte-equal to release 1.1's. The SDC views are not: the clock references that count the port budgets moved by at most 0.05 ps (``clk`` from 356.64 to 356.61 ps at SS and from 189.26 to 189.22 ps at FF), and the ``cfg_clk`` reference is now another register, 0.01 ps later at SS. The Liberty models changed in 3,784 figures at SS, between 65 ps lower and 135 ps higher with a median of 31 ps higher, mostly the setup figures of the register-port inputs, whose 1.6 ns budgets left their paths room to swap. ``make check-views`` read the new views and passed in both modes (``fill_data[0]`` setup +240.0 ps at SS and hold +37.0 ps at FF, ``result_valid`` +228.0 and +103.2 ps).
+Its self-test, against the copy with every candidate in RVT, failed with 9,668 differences beyond the swap list, as it should (run before the repair, on the swap list of the time). ``make leakage-compare-views`` compares the committed views of both releases::
+
+   cmp eco/clamp_flags/views/osoyoos_me.lef eco/leakage_recovery/views/osoyoos_me.lef
+   cmp eco/clamp_flags/views/osoyoos_me.pins eco/leakage_recovery/views/osoyoos_me.pins
+   compare-views: osoyoos_me_func.sdc, 22 lines differ
+   compare-views: osoyoos_me_shift.sdc, 7 lines differ
+   compare-lib: eco/leakage_recovery/views/osoyoos_me_slow.lib against eco/clamp_flags/views/osoyoos_me_slow.lib: 3746 of 3748 figures differ
+   compare-lib: change from -64.957 (csr_addr[7] cfg_clk hold_rising) to +135.122 (csr_addr[2] cfg_clk setup_rising), median +31.427
+   compare-lib: 398 pins with a changed figure
+   compare-lib: eco/leakage_recovery/views/osoyoos_me_fast.lib against eco/clamp_flags/views/osoyoos_me_fast.lib: 3746 of 3748 figures differ
+   compare-lib: change from -20.765 (csr_addr[7] cfg_clk hold_rising) to +45.558 (csr_addr[4] cfg_clk setup_rising), median +9.280
+   compare-lib: 398 pins with a changed figure
+
+The LEF and the pin table are byte-equal to release 1.1's. The SDC views are not, so that part of the issue's comparison is not met: the clock references that count the port budgets moved by at most 0.05 ps (``clk`` from 356.64 to 356.61 ps at SS and from 189.26 to 189.22 ps at FF), and the ``cfg_clk`` reference is now another register, 0.01 ps later at SS; the commands and ports are the same. Nearly every Liberty figure moved, since every port path ends or starts at a register whose clock arrival the swap moved a little; the large changes are the register port's, whose 1.6 ns budgets left their paths room to swap. The repair changed four of these figures, all of ``scan_in[4]``, by at most 5.3 ps. ``make compare-lib-selftest`` feeds the comparison a view cut short, which it must fail. ``make check-views`` read the new views and passed in both modes (``fill_data[0]`` setup +240.0 ps at SS and hold +37.0 ps at FF, ``result_valid`` +228.0 and +103.2 ps).
 
 Not run: a clean ``make signoff`` of release 1.2 from an export; its sign-off ran on the working build, whose release 1.0 and 1.1 databases ``make`` rebuilt on 2026-12-23 from commit 101ade7 and which matched their earlier figures (setup +5.564 ps, hold +5.148 ps for release 1.1).

@@ -2,7 +2,8 @@
 
 .PHONY: leakage-swap leakage-finish leakage-views leakage-views-commit leakage-report \
 	leakage-analysis leakage-compare-db leakage-compare-db-selftest leakage-vt-layers \
-	leakage-pictures leakage-lock compare-timing-selftest signoff-leakage
+	leakage-pictures leakage-lock compare-timing-selftest signoff-leakage leakage-compare-views \
+	compare-lib-selftest
 
 LEAK := eco/leakage_recovery
 LEAK_DIR := build/leakage_recovery
@@ -191,6 +192,28 @@ leakage-compare-db:
 
 leakage-compare-db-selftest: $(LEAK_DIR)/all_rvt.odb
 	$(call expect_fail,compare-db,$(LEAK_COMPARE_DB) $< $(LEAK_DIR)/swaps_final.tsv,[0-9]+ differences beyond the swap list)
+
+# Release 1.2's committed views against release 1.1's: the LEF and pin table must be
+# byte-equal; the SDC differences and the Liberty figures' changes are printed.
+CLAMP_VIEWS_DIR := eco/clamp_flags/views
+
+leakage-compare-views:
+	cmp $(CLAMP_VIEWS_DIR)/$(TOP).lef $(LEAK_VIEWS_DIR)/$(TOP).lef
+	cmp $(CLAMP_VIEWS_DIR)/$(TOP).pins $(LEAK_VIEWS_DIR)/$(TOP).pins
+	@for mode in func shift; do \
+		echo "compare-views: $(TOP)_$$mode.sdc, $$(diff $(CLAMP_VIEWS_DIR)/$(TOP)_$$mode.sdc \
+			$(LEAK_VIEWS_DIR)/$(TOP)_$$mode.sdc | grep -c '^>') lines differ"; \
+	done
+	@for corner in slow fast; do \
+		$(PYTHON) $(LEAK)/compare_lib.py $(CLAMP_VIEWS_DIR)/$(TOP)_$$corner.lib $(LEAK_VIEWS_DIR)/$(TOP)_$$corner.lib || exit 1; \
+	done
+
+# A view cut short must fail the comparison.
+compare-lib-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	head -n 200 $(CLAMP_VIEWS_DIR)/$(TOP)_slow.lib > $(CHECKS_DIR)/truncated.lib
+	$(call expect_fail,compare-lib,$(PYTHON) $(LEAK)/compare_lib.py $(CLAMP_VIEWS_DIR)/$(TOP)_slow.lib \
+		$(CHECKS_DIR)/truncated.lib,.* ends inside a group or holds no figure)
 
 # Threshold-voltage layers of the kit's twins
 leakage-vt-layers:

@@ -4,9 +4,9 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`. Release 1.2 swaps 38,741 LVT cells to their RVT twins, and `runs/flavors.png` shows the cells that kept a faster flavor (LVT orange, LVT clock tree yellow, SLVT magenta), where the critical logic lies.
+The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`. Release 1.2 swaps 38,740 LVT cells to their RVT twins, and `runs/flavors.png` shows the cells that kept a faster flavor (LVT orange, LVT clock tree yellow, SLVT magenta), where the critical logic lies.
 
-**Status: releases 1.0, 1.1 and 1.2 signed off; the hand-off to the texture unit is release 1.2.** Release 1.2 is release 1.1 with 38,741 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). Two scan-input hold paths fall under the swap's 10 ps guard band and are listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. One `make signoff` from an export of commit 19e4c6e without its history, with the locked limits beside it, built and signed off both releases (`runs/eco_layout.rst`).
+**Status: releases 1.0, 1.1 and 1.2 signed off; the hand-off to the texture unit is release 1.2.** Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. One `make signoff` from an export of commit 19e4c6e without its history, with the locked limits beside it, built and signed off both releases (`runs/eco_layout.rst`).
 
 ## Targets
 
@@ -51,12 +51,12 @@ Release 1.2, from `signoff run signoff/osoyoos_me_leakage.toml --record` on the 
 | leakage | standard cells at SS at most half of release 1.1's 0.619 mW | 0.251 mW at SS, 0.025 at TT, 0.015 at FF (release 1.1: 0.619, 0.064, 0.035); SRAMs 0.516 mW (estimate) | `make check-leakage` (ceiling 0.310 mW) | closed |
 | core clock | setup no worse than release 1.1's +5.564 ps | +6.026 ps | `signoff run`, slack and goals | closed |
 | hold, SS and FF | no worse than release 1.1's +5.148 ps | +26.6 ps at SS, +5.239 ps at FF; shift +5.239 ps | `signoff run`, slack and goals | closed |
-| guard band | no endpoint under 10 ps that was above it, none lower where it was under | 2 of 12,378 endpoints near the band under it, both hold from a scan input (8.843 and 9.950 ps) | `make leakage-report` | open, listed in `signoff/pending` |
-| frozen release 1.1 | ports, logic, clock tree, placement, pins, pin order, outline and every routing and via layer | 0 added, 0 removed, 0 moved, 0 rerouted, 38,741 resized (goal at most 48,384) | `signoff run`, frozen and goals | closed |
+| guard band | no endpoint under 10 ps that was above it, none lower where it was under | 1 endpoint under it, hold from `scan_in[6]` at FF, 8.843 ps (10.056 in release 1.1); the repair sessions mended a second (now 11.906 ps) | `make leakage-report` | open, listed in `signoff/pending` |
+| frozen release 1.1 | ports, logic, clock tree, placement, pins, pin order, outline and every routing and via layer | 0 added, 0 removed, 0 moved, 0 rerouted, 38,740 resized (goal at most 48,384) | `signoff run`, frozen and goals | closed |
 | power | at most 56.75 mW, release 1.1's less half the TT leakage that the swap can reach | 55.88 mW (release 1.1: 56.78) | `signoff run`, power and goals | closed |
-| SLVT share and flavor mix | SLVT at most 35% | 0.7% SLVT, 42,217 RVT and 10,595 LVT logic cells | `make check-util` | closed |
-| hand-off views | committed views equal the built ones | `eco/leakage_recovery/views/`; LEF and pin table byte-equal to release 1.1's, SDC references moved by at most 0.05 ps | `signoff run`, rebuilt; `make check-views` | closed |
-| masters only | every place and wire of release 1.1, masters as the swap list says | equal, 38,741 masters changed | `make leakage-compare-db` | closed |
+| SLVT share and flavor mix | SLVT at most 35% | 0.7% SLVT, 42,216 RVT and 10,596 LVT logic cells | `make check-util` | closed |
+| hand-off views | committed views equal the built ones | `eco/leakage_recovery/views/`; LEF and pin table byte-equal to release 1.1's, SDC references moved by at most 0.05 ps | `signoff run`, rebuilt; `make check-views`; `make leakage-compare-views` | closed |
+| masters only | every place and wire of release 1.1, masters as the swap list says | equal, 38,740 masters changed | `make leakage-compare-db` | closed |
 
 ## What is closed and what is open
 
@@ -71,8 +71,9 @@ Open:
 - The patch's cones were chosen by comparing the two netlists over random inputs. That choice is not a proof; the proof that the patched layout equals the 1.1 netlist and RTL is sign-off's `equiv` and `rtl` in the ECO's configuration.
 - The lock check of the ECO's configuration compares the locked files but has no locked limits file of its own name to require. It includes `signoff/osoyoos_me.limits.toml`, the same locked file as release 1.0.
 - Release 1.2 has not yet been built and signed off by a clean `make signoff` from an export without history, together with releases 1.0 and 1.1. That run takes over three hours here, longer than was left, so release 1.2's sign-off rests on the working build (`runs/leakage_recovery.rst`).
-- Release 1.2: two hold paths from scan inputs fall under the 10 ps guard band at FF (8.843 ps in func mode and 9.950 ps in shift mode, 10.056 and 11.705 ps in release 1.1), and are listed in `signoff/pending`, which `make leakage-report` reads. The swapped flops moved the mean clock arrival, so the SDC counts the scan-input budgets from a register whose clock arrives about 1.2 ps earlier. The swap reads each mode's SDC once, before any swap, so it could not see this. Putting chain 4's first register back in LVT mends the second path (11.906 ps on a scratch copy), which a scripted repair stage that re-reads the SDC on the swapped database should do; sign-off's hold at those endpoints is still above release 1.1's worst +5.148 ps.
-- Release 1.2's swap sessions time two corners in one session, which is within 0.32 ps of sign-off on release 1.1 but cannot re-pick the port budgets' reference register. The judgement of record is `make leakage-report`, one session for each mode and corner as sign-off runs them.
+- Release 1.2: one hold path from a scan input falls under the 10 ps guard band at FF, `scan_in[6]` to `u_search.g_lane[8].u_lane.magnitude[16]_reg/SI` at 8.843 ps in func mode (10.056 ps in release 1.1), and is listed in `signoff/pending`, which `make leakage-report` reads. Its own cells and delays are unchanged: the SDC counts the scan-input budget from the register whose clock arrival is nearest the mean, and after the swap that is a register whose clock arrives 1.2 ps earlier, while the mean moved by 0.04 ps. The repair sessions found no swap back that mends it. Sign-off's hold there is still above release 1.1's worst +5.148 ps.
+- Release 1.2's swap sessions time two corners in one session, which is within 0.32 ps of sign-off on release 1.1 but cannot re-pick the port budgets' reference register; the repair sessions that follow time one mode at one corner, as sign-off does. The judgement of record is `make leakage-report`, one session for each mode and corner as sign-off runs them.
+- Release 1.2's SDC views are not byte-equal to release 1.1's, as the issue's comparison asked: the clock references moved by at most 0.05 ps and the `cfg_clk` reference is another register (`make leakage-compare-views`).
 - The swap was chosen in a separate folder at 6 threads and copied into `build/leakage_recovery`; `make leakage-swap` at the pinned 8 threads, run afterwards into another folder, wrote the same swap lists and a byte-equal database. The swap tries single cells only for the 2,000 leakiest left after the rounds (1,591 kept), since each trial takes about a tenth of a second. The leakage figures are OpenSTA's, weighted by state with the default activity; a side calculation from the kit's average leakage gave about 40% more for combinational cells. Decaps keep LVT masters, since the kit gives them no Liberty view and so no leakage figure. Release 1.2 was not part of a clean run from an export, and `make signoff` signs it off after release 1.1 and before release 1.0.
 - Release 1.2's make file, `eco/leakage_recovery/leakage.mk`, repeats the views recipe and the logged step of `eco/clamp_flags/eco.mk` and `flow/backend.mk`, which are locked as released.
 - The ECO's make file repeats two short recipes of `flow/backend.mk` (the logged step and the sign-off step) and keeps its own copy of the detailed-route handling of `flow/eco.tcl` (`eco/clamp_flags/detail_route.tcl`), since `flow/` must stay as release 1.0 has it.
