@@ -186,6 +186,16 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0
      - 53,159
      - 7,721 of cells, 38,741 swapped to RVT
+   * - release 1.2 repaired, and all three releases: clean ``make signoff`` of an export without history (``leakage_recovery.rst``, Clean run)
+     - 1a3624b
+     - release 1.0 to GDS and views, release 1.1 to GDS and views, swap and repair, release 1.2 to GDS and views, three sign-offs
+     - +5.5 (1.0), +5.6 (1.1), +6.0 (1.2)
+     - 0
+     - +5.1, +5.1 and +5.2 at FF
+     - 0
+     - 0
+     - 53,101, 53,159 and 53,159
+     - 38,740 swapped to RVT in release 1.2
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 

@@ -145,27 +145,28 @@ It ran on 2026-12-24 from commit bd14f86 on the swapped database of the working 
    swap: round 2 shift_fast: 0 cells swapped back in 0 passes
    swap: repair settled, 38740 cells swapped to RVT
 
-The one cell swapped back is ``u_search.u_interp.previous[404]_reg``, the first register of scan chain 4, whose RVT twin needs more hold time at its scan input. With it in LVT, that input's hold path at FF has 11.906 ps in shift mode and 12.994 ps in func mode. The other path, from ``scan_in[6]`` to ``u_search.g_lane[8].u_lane.magnitude[16]_reg/SI``, is unchanged in its own cells and delays; it lost 1.157 ps because its budget is now counted from ``u_ref_buffer.ref_data[156]_reg``, whose clock arrives 1.2 ps earlier at FF than release 1.1's reference ``u_search.u_interp.previous[440]_reg``, while the mean that both stand nearest moved by 0.04 ps (the SDC views below). Swapping back the cells on its nets, its clock nets, the reference register's clock net or its whole fan-in cone did not bring it to 10 ps, so it stays in ``signoff/pending``. 38,740 cells stay in RVT, 6,043 of them flops; the standard cells leak 0.2515 mW at SS, as before the repair to the fourth figure. The swap sessions' choices are unchanged by the repair: the new reach finds no cell in them, since the reference registers' clock nets keep their masters there.
+The one cell swapped back is ``u_search.u_interp.previous[404]_reg``, the first register of scan chain 4, whose RVT twin needs more hold time at its scan input. With it in LVT, that input's hold path at FF has 11.906 ps in shift mode and 12.994 ps in func mode. The other path, from ``scan_in[6]`` to ``u_search.g_lane[8].u_lane.magnitude[16]_reg/SI``, is unchanged in its own cells and delays; it lost 1.157 ps because its budget is now counted from ``u_ref_buffer.ref_data[156]_reg``, whose clock arrives 1.2 ps earlier at FF than release 1.1's reference ``u_search.u_interp.previous[440]_reg``, while the mean that both stand nearest moved by 0.04 ps (the SDC views below). Swapping back the cells on its nets, its clock nets, the reference register's clock net or its whole fan-in cone did not bring it to 10 ps, so it stays in ``signoff/pending``. 38,740 cells stay in RVT, 6,043 of them flops; the standard cells leak 0.2515 mW at SS, as before the repair to the fourth figure. The swap sessions' choices are unchanged by the repair's changes to the script: the new reach finds no cell in them, since the reference registers' clock nets keep their masters there, and the clean run's swap lists are byte-equal to those that the earlier script wrote.
 
 Sign-off
 --------
 
-``signoff run signoff/osoyoos_me_leakage.toml --record`` on the swapped database, with the views of ``make leakage-views``::
+``signoff run signoff/osoyoos_me_leakage.toml --record`` on the repaired database, with the views of ``make leakage-views``, in the clean run of commit 1a3624b (below)::
 
-   PASS  frozen       27 of 27 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  rtl          6 of 6 items passed
-   PASS  power        4 of 4 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  goals        11 of 11 items passed
-   PASS  rebuilt      6 of 6 items passed
-   figures: power_mw=55.875 setup_slack_ns=0.006026 hold_slack_ns=0.005239 timed_endpoints=34086
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       27 of 27 items passed, 210 s
+   PASS  slack        36 of 36 items passed, 165 s
+   PASS  electrical   13 of 13 items passed, 162 s
+   PASS  equiv        6 of 6 items passed, 251 s
+   PASS  rtl          6 of 6 items passed, 297 s
+   PASS  power        4 of 4 items passed, 354 s
+   PASS  drc          3 of 3 items passed, 479 s
+   PASS  lvs          7 of 7 items passed, 302 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: ... power_mw=55.875 period_ns=0.8417 setup_slack_ns=0.006026 hold_slack_ns=0.005239 timed_endpoints=34086 ...
    SIGNOFF PASS osoyoos_me_leakage: 31 passed; not applicable: antenna, levels, record
 
-The goals read 0 cells added, removed and moved, 0 nets rerouted and 38,741 cells resized. ``--release`` then gave SIGNOFF PASS with 32 passed, record compared and all six faults of ``signoff/osoyoos_me_leakage.faults.toml`` caught: every swap undone (check-leakage), the SLVT cells made RVT (the timing comparison), the result queue's reset taken out of the copy's RTL (check-reset), the scan enable tied low (check-scan), every cell made SLVT (check-util) and a clone merged (check-fanout).
+The goals read 0 cells added, removed and moved, 0 nets rerouted and 38,740 cells resized (``report.json`` of the run). The figures equal those of the swap before the repair, which the working build signed off on 2026-12-24 from commit f6671c7 with 38,741 cells resized; the one cell put back changed no figure that sign-off records. ``--release`` on the clean run's build gave SIGNOFF PASS with 32 passed, record compared and all six faults of ``signoff/osoyoos_me_leakage.faults.toml`` caught: every swap undone (check-leakage), the SLVT cells made RVT (the timing comparison), the result queue's reset taken out of the copy's RTL (check-reset), the scan enable tied low (check-scan), every cell made SLVT (check-util) and a clone merged (check-fanout).
 
 .. list-table:: Release 1.1 and release 1.2
    :header-rows: 1
@@ -303,4 +304,41 @@ Its self-test, against the copy with every candidate in RVT, failed with 9,668 d
 
 The LEF and the pin table are byte-equal to release 1.1's. The SDC views are not, so that part of the issue's comparison is not met: the clock references that count the port budgets moved by at most 0.05 ps (``clk`` from 356.64 to 356.61 ps at SS and from 189.26 to 189.22 ps at FF), and the ``cfg_clk`` reference is now another register, 0.01 ps later at SS; the commands and ports are the same. Nearly every Liberty figure moved, since every port path ends or starts at a register whose clock arrival the swap moved a little; the large changes are the register port's, whose 1.6 ns budgets left their paths room to swap. The repair changed four of these figures, all of ``scan_in[4]``, by at most 5.3 ps. ``make compare-lib-selftest`` feeds the comparison a view cut short, which it must fail. ``make check-views`` read the new views and passed in both modes (``fill_data[0]`` setup +240.0 ps at SS and hold +37.0 ps at FF, ``result_valid`` +228.0 and +103.2 ps).
 
-Not run: a clean ``make signoff`` of release 1.2 from an export; its sign-off ran on the working build, whose release 1.0 and 1.1 databases ``make`` rebuilt on 2026-12-23 from commit 101ade7 and which matched their earlier figures (setup +5.564 ps, hold +5.148 ps for release 1.1).
+Clean run
+---------
+
+``git archive`` wrote commit 1a3624b into an empty folder, with no history and no build folder, and the lock (the limits and the checksum list) beside it. ``make signoff SIGNOFF_FLAGS=--record`` ran there on 2026-12-24 from 03:21 to 06:45 UTC, 3 h 23 min with a peak of 24.7 GB, on a machine that also ran the working build's repair and sign-off, a CI run and release 1.1's ``--release`` for part of that time. It built release 1.0 from synthesis to GDS and views, the patched copy and release 1.1 to GDS and views, and release 1.2 by swap, repair, finish and views; then it signed off release 1.1, release 1.2 and release 1.0, each with its own checks::
+
+   SIGNOFF PASS osoyoos_me_clamp: 31 passed; not applicable: antenna, levels, record
+   check-patch: PASS, 66 cells added, 8 removed, 0 resized, 153 nets changed, farthest cell 5.0 um (ceiling 15 um)
+   6_swap_func: 1535.27 s, peak 2425368 kB, exit 0
+   6_swap_shift: 77.53 s, peak 1941080 kB, exit 0
+   swap: round 1 shift_fast: 1 cells swapped back in 1 passes
+   swap: round 2 func_fast: unmended, fast min u_search.g_lane[8].u_lane.magnitude[16]_reg/SI at 8.843 ps, under its bound of 10.000
+   swap: repair settled, 38740 cells swapped to RVT
+   SIGNOFF PASS osoyoos_me_leakage: 31 passed; not applicable: antenna, levels, record
+   listed as pending: func fast min u_search.g_lane[8].u_lane.magnitude[16]_reg/SI 8.843 ps (start 10.056)
+   compare-timing: OPEN, 1 endpoints under their bounds, each listed as pending
+   compare-db: PASS, every location, orientation and wire equal, and masters changed exactly as the swap list says
+   check-leakage: PASS, standard-cell leakage 0.2515 mW at SS (ceiling 0.31 mW), block 0.540 mW at TT with the SRAMs' estimate
+   SIGNOFF PASS osoyoos_me: 30 passed; not applicable: frozen, antenna, levels, record
+
+check-reset, check-scan, check-util, check-fanout and check-stages passed on all three databases. Each configuration's lock check passed (2, 2 and 3 items), ``rebuilt`` found every committed view of each release equal to the one just built, and ``--record`` wrote each configuration's rows of ``runs/signoff.csv``, so ``record`` was not compared in this run. The figures: release 1.0 setup +5.495 ps, hold +5.128 ps, 56.761 mW; release 1.1 +5.564, +5.148, 56.781 mW; release 1.2 +6.026, +5.239, 55.875 mW. The rows equal those committed before, except release 1.2's power, 55.8753 mW against 55.8752.
+
+The swap lists, the reach table, the repaired swap list and the final netlist of release 1.2 are byte-equal to the working build's. The databases differ in bytes but not in content: ``compare_db.py`` between the two final databases of release 1.2, with an empty swap list, found every instance, master, location and wire equal. The SPEF files differ only in their date line.
+
+``signoff run --release`` then ran on each configuration in the same folder, with its own ``--out``. Each planted its faults in a copy of the project and its build and compared the record that the clean run had written::
+
+   SIGNOFF PASS osoyoos_me_clamp: 32 passed; not applicable: antenna, levels
+   PASS  faults       8 of 8 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS osoyoos_me_leakage: 32 passed; not applicable: antenna, levels
+   PASS  faults       6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   leakage_swaps_undone | the command exited with 2 and printed 'check-leakage: FAIL, standard-cell leakage'
+   leakage_critical_slvt_swapped | the command exited with 2 and printed 'compare-timing: FAIL'
+   SIGNOFF PASS osoyoos_me: 31 passed; not applicable: frozen, antenna, levels
+   PASS  faults       7 of 7 items passed
+   PASS  record       17 of 17 items passed
+
+Release 1.1's took 11 minutes, run beside release 1.2's build, release 1.2's 24 minutes, beside release 1.0's sign-off, and release 1.0's 10 minutes, alone. Each record comparison passed, so the clean run's figures equal what each release recorded. The commits after 1a3624b change no script, input or recipe that ``make signoff`` runs: they add ``make leakage-compare-views`` with its script and self-test, the CI step for that self-test, this record, the README, the plan and the integration notes, the flavor picture and the clean run's rows of ``runs/signoff.csv``.

@@ -39,7 +39,7 @@ osoyoos_me_leakage,exceptions,6
 osoyoos_me_leakage,hold_slack_ns,0.005239
 osoyoos_me_leakage,max_delays_ns,0.8417
 osoyoos_me_leakage,period_ns,0.8417
-osoyoos_me_leakage,power_mw,55.8752
+osoyoos_me_leakage,power_mw,55.8753
 osoyoos_me_leakage,setup_slack_ns,0.006026
 osoyoos_me_leakage,synth_cells,45391
 osoyoos_me_leakage,timed_endpoints,34086

@@ -6,11 +6,11 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`. Release 1.2 swaps 38,740 LVT cells to their RVT twins, and `runs/flavors.png` shows the cells that kept a faster flavor (LVT orange, LVT clock tree yellow, SLVT magenta), where the critical logic lies.
 
-**Status: releases 1.0, 1.1 and 1.2 signed off; the hand-off to the texture unit is release 1.2.** Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. One `make signoff` from an export of commit 19e4c6e without its history, with the locked limits beside it, built and signed off both releases (`runs/eco_layout.rst`).
+**Status: releases 1.0, 1.1 and 1.2 signed off; the hand-off to the texture unit is release 1.2.** Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. One `make signoff` from an export of commit 1a3624b without its history, with the locked limits beside it, built and signed off all three releases (`runs/leakage_recovery.rst`, Clean run), as one of commit 19e4c6e had done for releases 1.0 and 1.1 (`runs/eco_layout.rst`).
 
 ## Targets
 
-Figures are those of release 1.1 from the clean `make signoff` of commit 19e4c6e (`runs/eco_layout.rst`), unless the row says otherwise. Release 1.2 changes masters only, and its own figures follow in the second table. Release 1.0's figures from the same run differ only where a row says so. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates, and so are the power and IR figures, which take the SRAMs at 3 mW each.
+Figures are those of release 1.1 from the clean `make signoff` of commit 19e4c6e (`runs/eco_layout.rst`), unless the row says otherwise; the clean run of commit 1a3624b gave release 1.1 the same figures. Release 1.2 changes masters only, and its own figures follow in the second table. Release 1.0's figures from the same run differ only where a row says so. SRAM paths rest on a typical-only view derated by 1.4 at SS, so they are estimates, and so are the power and IR figures, which take the SRAMs at 3 mW each.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ Figures are those of release 1.1 from the clean `make signoff` of commit 19e4c6e
 | frozen base | release 1.0's ports, pins, pin order, outline, placement and clock tree | 66 cells added, 8 removed, 0 resized, 0 moved, 220 nets rerouted; the 10 new clock sinks and 8 removed cells listed | `signoff run signoff/osoyoos_me_clamp.toml`, frozen; `make check-patch` | closed |
 | size of the ECO | at most 100 cells added, 10 removed, 0 moved, 0 resized, 440 nets rerouted, from the gate count of the change (`doc/plan.rst`, Release 1.1 change) | 66, 8, 0, 0, 220 | `signoff run signoff/osoyoos_me_clamp.toml`, goals | closed |
 
-Release 1.2, from `signoff run signoff/osoyoos_me_leakage.toml --record` on the database that `make leakage-finish` built on 2026-12-24 with the scripts of commit f6671c7 (`runs/leakage_recovery.rst`); the rest of the table above holds for it unchanged, with the own checks passing on its database:
+Release 1.2, from the clean `make signoff SIGNOFF_FLAGS=--record` of commit 1a3624b on 2026-12-24 (`runs/leakage_recovery.rst`, Clean run); the rest of the table above holds for it unchanged, with the own checks passing on its database:
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
@@ -60,7 +60,7 @@ Release 1.2, from `signoff run signoff/osoyoos_me_leakage.toml --record` on the 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the leakage recovery of release 1.2 on the routed release 1.1 (`eco/leakage_recovery/`) with its own sign-off, the hand-off views of every release and their integrator read, the integration notes, and the clean run that signs off releases 1.0 and 1.1.
+Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the leakage recovery of release 1.2 on the routed release 1.1 (`eco/leakage_recovery/`) with its repair sessions and its own sign-off, the hand-off views of every release and their integrator read, the integration notes, and the clean run that builds and signs off releases 1.0, 1.1 and 1.2.
 
 Open:
 
@@ -70,11 +70,10 @@ Open:
 - The SDC views of release 1.1 are not byte-equal to release 1.0's. Their clock references moved by 0.06 ps (`clk`) and 0.31 ps (`cfg_clk`) at SS, because the new sinks and rerouted leaf wires moved the mean clock arrival that the port budgets are counted from (`runs/eco_clamp.rst`).
 - The patch's cones were chosen by comparing the two netlists over random inputs. That choice is not a proof; the proof that the patched layout equals the 1.1 netlist and RTL is sign-off's `equiv` and `rtl` in the ECO's configuration.
 - The lock check of the ECO's configuration compares the locked files but has no locked limits file of its own name to require. It includes `signoff/osoyoos_me.limits.toml`, the same locked file as release 1.0.
-- Release 1.2 has not yet been built and signed off by a clean `make signoff` from an export without history, together with releases 1.0 and 1.1. That run takes over three hours here, longer than was left, so release 1.2's sign-off rests on the working build (`runs/leakage_recovery.rst`).
 - Release 1.2: one hold path from a scan input falls under the 10 ps guard band at FF, `scan_in[6]` to `u_search.g_lane[8].u_lane.magnitude[16]_reg/SI` at 8.843 ps in func mode (10.056 ps in release 1.1), and is listed in `signoff/pending`, which `make leakage-report` reads. Its own cells and delays are unchanged: the SDC counts the scan-input budget from the register whose clock arrival is nearest the mean, and after the swap that is a register whose clock arrives 1.2 ps earlier, while the mean moved by 0.04 ps. The repair sessions found no swap back that mends it. Sign-off's hold there is still above release 1.1's worst +5.148 ps.
 - Release 1.2's swap sessions time two corners in one session, which is within 0.32 ps of sign-off on release 1.1 but cannot re-pick the port budgets' reference register; the repair sessions that follow time one mode at one corner, as sign-off does. The judgement of record is `make leakage-report`, one session for each mode and corner as sign-off runs them.
 - Release 1.2's SDC views are not byte-equal to release 1.1's, as the issue's comparison asked: the clock references moved by at most 0.05 ps and the `cfg_clk` reference is another register (`make leakage-compare-views`).
-- The swap was chosen in a separate folder at 6 threads and copied into `build/leakage_recovery`; `make leakage-swap` at the pinned 8 threads, run afterwards into another folder, wrote the same swap lists and a byte-equal database. The swap tries single cells only for the 2,000 leakiest left after the rounds (1,591 kept), since each trial takes about a tenth of a second. The leakage figures are OpenSTA's, weighted by state with the default activity; a side calculation from the kit's average leakage gave about 40% more for combinational cells. Decaps keep LVT masters, since the kit gives them no Liberty view and so no leakage figure. Release 1.2 was not part of a clean run from an export, and `make signoff` signs it off after release 1.1 and before release 1.0.
+- The swap's lists and the final netlist of the clean run are byte-equal to the working build's, and its databases equal in every instance and wire. The swap tries single cells only for the 2,000 leakiest left after the rounds (1,591 kept), since each trial takes about a tenth of a second. The leakage figures are OpenSTA's, weighted by state with the default activity; a side calculation from the kit's average leakage gave about 40% more for combinational cells. Decaps keep LVT masters, since the kit gives them no Liberty view and so no leakage figure. `make signoff` signs release 1.2 off after release 1.1 and before release 1.0.
 - Release 1.2's make file, `eco/leakage_recovery/leakage.mk`, repeats the views recipe and the logged step of `eco/clamp_flags/eco.mk` and `flow/backend.mk`, which are locked as released.
 - The ECO's make file repeats two short recipes of `flow/backend.mk` (the logged step and the sign-off step) and keeps its own copy of the detailed-route handling of `flow/eco.tcl` (`eco/clamp_flags/detail_route.tcl`), since `flow/` must stay as release 1.0 has it.
 
@@ -84,9 +83,9 @@ RTL freeze: the RTL was frozen at commit 1aae354 and changed once, at commit 490
 
 | release | built by | sign-off configuration | hand-off views | clean run | result |
 |---|---|---|---|---|---|
-| 1.2 (current hand-off) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | not part of the clean run; signed off on the working build of 2026-12-24 (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 2 listed endpoints; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
-| 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | `make signoff SIGNOFF_FLAGS=--record` from an export of 19e4c6e without history, 2026-12-23 (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's; `--release`: SIGNOFF PASS, 32 passed, 8 of 8 faults caught |
-| 1.0 | `make finish` from `rtl/` and `flow/` | `signoff/osoyoos_me.toml` | `views/` | the same run | SIGNOFF PASS, 30 passed, lock compared, every own check passing; figures equal to its record (`runs/release.rst`); `--release`: SIGNOFF PASS, 31 passed, 7 of 7 faults caught |
+| 1.2 (current hand-off) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | `make signoff SIGNOFF_FLAGS=--record` from an export of 1a3624b without history, 2026-12-24 (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 1 listed endpoint; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
+| 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | the clean run of 1a3624b, 2026-12-24, as that of 19e4c6e before it (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's in the run of 19e4c6e (not compared in the run of 1a3624b); `--release` on the run of 1a3624b: SIGNOFF PASS, 32 passed, record compared, 8 of 8 faults caught |
+| 1.0 | `make finish` from `rtl/` and `flow/` | `signoff/osoyoos_me.toml` | `views/` | the same run | SIGNOFF PASS, 30 passed, lock compared, every own check passing; figures equal to its record (`runs/release.rst`); `--release` on the clean run of 1a3624b: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
 
 No release needs the repository's history. `make signoff` builds release 1.0, its views, the patched copy and release 1.1 with its views, release 1.2 and its views, signs off release 1.1, then release 1.2, then release 1.0, and runs the own checks on each database. A failure in release 1.1's sign-off stops the run before release 1.0's; `make signoff -o signoff-clamp` judges release 1.0 alone. Release 1.1's database equals, instance for instance and wire for wire, the one signed off earlier at commit ab1a4ac (`runs/eco_clamp.rst`), and its views equal those committed then.
 
@@ -98,13 +97,13 @@ The test command is
 
     make ci
 
-which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-test of release 1.2's timing comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 10.1 minutes on a clean clone of commit 2b58373. `bash .ci/run` installs what is missing and calls it.
+which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 13 minutes on a clean clone of commit 016ba35, beside a running build. `bash .ci/run` installs what is missing and calls it.
 
 Release 1.0 in `build/flow`: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make eco`, `make gds`, `make views`, `make views-commit` (copies the small views to `views/`), `make layout-png` and `make runs/layout.png`.
 
 Release 1.1 in `build/clamp_flags`: `make clamp-source` (the patched copy), `clamp-synth`, `clamp-patch`, `clamp-route`, `clamp-timing`, `clamp-finish`, `clamp-views`, `clamp-views-commit` (to `eco/clamp_flags/views/`), `clamp-report` (timing of the patch's paths), `clamp-pictures` (`runs/patch.png`), `clamp-test-model` and `clamp-function` (what CI runs on the copy), and `signoff-clamp`.
 
-Release 1.2 in `build/leakage_recovery`: `make leakage-swap` (the swap, after timing release 1.1 in each mode and corner), `leakage-finish`, `leakage-views`, `leakage-views-commit` (to `eco/leakage_recovery/views/`), `leakage-report` (both releases' endpoints against the guard band), `leakage-compare-db` (places, wires and masters against release 1.1, with a `-selftest`), `leakage-analysis` (the reach at each corner and the guard band against release 1.1's sign-off run), `leakage-vt-layers` (the threshold-voltage rules of the kit), `leakage-pictures` (`runs/flavors.png`) and `signoff-leakage`.
+Release 1.2 in `build/leakage_recovery`: `make leakage-swap` (the swap, after timing release 1.1 in each mode and corner, then the repair sessions), `leakage-finish`, `leakage-views`, `leakage-views-commit` (to `eco/leakage_recovery/views/`), `leakage-report` (both releases' endpoints against the guard band), `leakage-compare-db` (places, wires and masters against release 1.1, with a `-selftest`), `leakage-compare-views` (the views against release 1.1's; `compare-lib-selftest`), `leakage-analysis` (the reach at each corner and the guard band against release 1.1's sign-off run), `leakage-vt-layers` (the threshold-voltage rules of the kit), `leakage-pictures` (`runs/flavors.png`) and `signoff-leakage`.
 
 Sign-off: `make signoff` (every release from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The release bars are `signoff run signoff/osoyoos_me.toml --release`, `signoff run signoff/osoyoos_me_clamp.toml --release` and `signoff run signoff/osoyoos_me_leakage.toml --release`.
 
