@@ -325,7 +325,7 @@ Clean run
 
 check-reset, check-scan, check-util, check-fanout and check-stages passed on all three databases. Each configuration's lock check passed (2, 2 and 3 items), ``rebuilt`` found every committed view of each release equal to the one just built, and ``--record`` wrote each configuration's rows of ``runs/signoff.csv``, so ``record`` was not compared in this run. The figures: release 1.0 setup +5.495 ps, hold +5.128 ps, 56.761 mW; release 1.1 +5.564, +5.148, 56.781 mW; release 1.2 +6.026, +5.239, 55.875 mW. The rows equal those committed before, except release 1.2's power, 55.8753 mW against 55.8752.
 
-The swap lists, the reach table, the repaired swap list and the final netlist of release 1.2 are byte-equal to the working build's. The databases differ in bytes but not in content: ``compare_db.py`` between the two final databases of release 1.2, with an empty swap list, found every instance, master, location and wire equal. The SPEF files differ only in their date line.
+The swap lists, the reach table, the repaired swap list and the final netlist of release 1.2 are byte-equal to the working build's. The databases differ in bytes but not in content: ``compare_db.py`` between the two final databases of release 1.2, with an empty swap list, found every instance, master, location and wire equal. The SPEF views of releases 1.1 and 1.2 at both corners differ from the working build's only in their date line.
 
 ``signoff run --release`` then ran on each configuration in the same folder, with its own ``--out``. Each planted its faults in a copy of the project and its build and compared the record that the clean run had written::
 
