@@ -97,7 +97,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 13 minutes on a clean clone of commit 016ba35, beside a running build. `bash .ci/run` installs what is missing and calls it.
+which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 12 minutes on a clean clone of commit 740345d. `bash .ci/run` installs what is missing and calls it.
 
 Release 1.0 in `build/flow`: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make eco`, `make gds`, `make views`, `make views-commit` (copies the small views to `views/`), `make layout-png` and `make runs/layout.png`.
 
