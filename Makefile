@@ -59,6 +59,7 @@ synth-units: $(BUILD_DIR)/1_synth_units.stat
 -include flow/backend.mk
 -include eco/clamp_flags/eco.mk
 -include eco/leakage_recovery/leakage.mk
+-include grade_1300/grade.mk
 
 place: $(BUILD_DIR)/4_place.odb
 

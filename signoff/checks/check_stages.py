@@ -49,7 +49,11 @@ def options():
                         help="accept an unplaced database and time it without wires")
     parser.add_argument("--paths", type=int, default=50,
                         help="worst paths by slack searched for the worst delay of a stage")
-    return parser.parse_args()
+    parser.add_argument("--period", type=float, default=PERIOD,
+                        help="clk period in ps; the spread limit is 20%% of it (168 ps at 841.7)")
+    args = parser.parse_args()
+    args.spread = SPREAD if args.period == PERIOD else round(0.2 * args.period, 1)
+    return args
 
 
 def liberty_files():
@@ -222,10 +226,10 @@ def main():
     slowest = max(rows, key=lambda row: row[3])
     fastest = min(rows, key=lambda row: row[3])
     spread = slowest[3] - fastest[3]
-    finish(NAME, spread <= SPREAD,
+    finish(NAME, spread <= args.spread,
            f"spread {spread:.1f} ps between stage {slowest[0]} ({slowest[3]:.1f} ps) and "
-           f"stage {fastest[0]} ({fastest[3]:.1f} ps), limit {SPREAD:.0f} ps "
-           f"(20% of {PERIOD} ps), {clocks} clocks, parasitics {wires}")
+           f"stage {fastest[0]} ({fastest[3]:.1f} ps), limit {args.spread:g} ps "
+           f"(20% of {args.period:g} ps), {clocks} clocks, parasitics {wires}")
 
 
 if __name__ == "__main__":
