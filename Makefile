@@ -87,6 +87,8 @@ ci:
 	$(call timed,leakage-lock)
 	$(call timed,compare-timing-selftest)
 	$(call timed,compare-lib-selftest)
+	$(call timed,grade-function)
+	$(call timed,grade-compare-views-selftest)
 	$(call timed,place)
 	$(call timed,early)
 	$(call timed,checks-selftest)

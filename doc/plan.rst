@@ -402,3 +402,22 @@ The SDC counts each clock's port budgets from the register whose clock arrival i
 The goals of the sign-off configuration follow. A swap adds, removes and moves nothing and reroutes no net, so those four counts are at most 0. The resized cells are at most the 48,384 candidates. Setup and hold slack are at least release 1.1's +5.564 and +5.148 ps. Power is at most release 1.1's 56.78 mW less half of the TT leakage that the cells with room hold, so at most 56.75 mW. RVT cells also have smaller input capacitance and internal energy, so the dynamic power should fall as well, but that is not counted on. ``make check-leakage`` fails above 0.310 mW of standard-cell leakage at SS, half of release 1.1's.
 
 Cells of the three flavors may stand side by side in any order. The kit's deck has one rule on the threshold-voltage layers, VT.AUX.2, which forbids an overlap of LVT, SLVT and SRAM VT shapes and measures no width or spacing. Every LVT and SLVT cell draws its implant exactly on its boundary, and an RVT cell draws none, so no legal placement can overlap two of them. ``eco/leakage_recovery/vt_layers.py`` reads that from the kit's layouts and confirms it with the deck on rows that put every cell between two cells of another flavor.
+
+1.3 GHz grade
+-------------
+
+Release 2.0 is a speed grade of the sampler for the GPU's faster bin: release 1.1's function (clamp flags, ID revision 2) at a 769.2 ps core clock, built from synthesis, in the outline, SRAM places, pin table and pin order of release 1.2, so that the texture unit takes either part in the same place. Everything else stands as the specification has it: the bench bit-exact, 72 cycles a block and 15 cycles of step turnaround, uncertainty 25 ps setup and 8 ps hold, 5% OCV, hold at SS and FF, cfg_clk at 250 MHz with 120 ps, scan shift at 100 MHz, the north budgets of 380 ps in and 340 ps out and the register port's 1.6 ns in picoseconds, SLVT at most 35% of cells, 3% static IR drop per rail, signals on M1 to M7, 24 sinks per lane-feeder register and the stage balance within 20% of the period, 153.8 ps. The leakage aim is release 1.1's 0.619 mW for the standard cells at SS (``make grade-check-leakage``); where timing needs more, timing goes first and the figure is listed. The measurements below are in ``runs/grade_1300.rst``.
+
+**Release 1.2 at 769.2 ps.** Timed with its own extracted parasitics and the grade's SDC, release 1.2 fails 2,402 endpoints, worst -66.5 ps, none worse than -100 ps. Every stage of the row pipeline, the argmin, the counters, the fill side, the step loop's sequencer and the north inputs fail by 56 to 67 ps: the old repair left a wall of paths just above zero, and the period is 72.5 ps shorter. The SRAM read (SRAM to span register) fails by 62 ps while the SRAM's address and control inputs keep 91 ps. The north inputs keep their 380 ps outside and fail by 62 ps inside; the north outputs keep 103 ps; the register port keeps 1.68 ns. The step loop fails by at most 59 ps (the sequencer's gap counter) and its address end has 91 ps.
+
+**What SLVT buys.** The cells of every failing path swapped to SLVT in a scratch session close 2,100 of the 2,402 endpoints for 11,668 cells, 22% of the logic, and 0.85 mW more leakage at SS, more than the whole aim. What is left, 302 endpoints down to -47.5 ps, is the SRAM read (the SRAM's own derated 305 ps access stays), the vertical interpolation and rounding, the row sum and 30 north inputs: paths too long for any flavor. SLVT is therefore spent only where placement-aware repair needs it, and the rest comes from synthesis and placement.
+
+**Stage budget.** In release 1.2's worst stage 4 path, launch and capture clocks reach their registers 30.5 ps apart once OCV (5% on each side of the 150 to 200 ps that the two clock paths do not share) and the pessimism removal are counted; uncertainty takes 25 ps, setup 20 ps and an LVT scan flop's clock-to-output about 100 ps at its load (153 ps for the RVT flops of release 1.2), which leaves about 590 ps of logic and wire in each stage. The tree's insertion delay at SS is held at about 330 to 360 ps, as release 1.0's tree script builds it, with a spread of at most 30 ps: halving it would save about 8 ps of OCV a stage, less than the synthesis and repair below give, so the tree is not designed again unless the routed timing asks for it.
+
+**Synthesis.** Release 1.0's ABC script maps to the same netlist at the grade's 654 ps target as at its own 725 ps, since its choice mapper leaves a 19-gate OR chain at 779 ps in ABC's own estimate. The grade's script balances sums of products and resynthesizes for delay ahead of the mapper (``&st;&if,-g;&synch2;&nf``), which gives 696 ps for 2.6% more cell area. Its netlist places with +4.0 ps at SS with ideal clocks, scan flops, clock gates, OCV and uncertainty, against -6.0 ps for release 1.0's script, and with 859 SLVT cells against 1,440.
+
+**VT plan.** Synthesis maps to LVT, as in release 1.0. The flow's repair after placement, after the tree and after routing may swap a data-path cell to SLVT where its path needs it; clock buffers and gates stay LVT, since the tree's OCV saving from SLVT buffers would be a few picoseconds for 6.4 times their leakage. Hold repair uses the RVT buffer, as the flow's hold repair already picks it. At the end, release 1.2's swap and repair rules (``eco/leakage_recovery/``, run by ``make grade-recovery`` on the grade's timing-closed database with its own parasitics and SDC) move every LVT cell with room to its RVT twin, keeping the 10 ps guard band at every endpoint in both modes at SS and FF. Prediction: 1,000 to 2,000 SLVT cells (2 to 4%) after routing; leakage before the swap about 0.69 to 0.77 mW at SS (release 1.1's 0.619 mW and about 73 nW more for each SLVT cell, the scratch session's mean); after it about 0.30 to 0.40 mW at SS, 0.03 to 0.04 mW at TT and 0.02 mW at FF.
+
+**RTL.** No path needs retiming: at placement the merge keeps 61 ps and the sequencer's address 224 ps, and the other stages close by synthesis and repair. The pipeline, the units and the cycle counts are release 1.1's, so the grade has no RTL patch, its source is release 1.1's patched copy, and the cycle model and bench stand unchanged. With no change to the pipeline or a unit, no design review of the plan is needed.
+
+**Build and sign-off.** ``grade_1300/grade.mk`` runs the release's flow scripts unchanged in ``build/grade_1300``, through their settings: the build folder, the ABC script and target and the grade's SDC. The floorplan script fixes the outline and places the SRAMs and pins as for every release, so the pin table comes out byte-equal to release 1.2's, and ``make grade-compare-views`` checks that, the LEF's pins and the port budgets against release 1.2's views. ``signoff/osoyoos_me_1300.toml`` includes the locked ``osoyoos_me_1300.limits.toml``, the grade's power feed points and its own faults, and its design file ``grade_1300/design.json`` names the grade's copy of the RTL and bench with clk at 0.7692 ns, so that the bench runs at the grade's period.

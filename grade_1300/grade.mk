@@ -329,3 +329,26 @@ grade-compare-views-selftest:
 	@sed -i '$$d' $(GRADE_SHORT_PINS)/$(TOP).pins
 	$(call expect_fail,compare-views,$(PYTHON) $(GRADE)/compare_views.py $(GRADE_BASE_VIEWS) \
 		$(GRADE_SHORT_PINS),pin table differs)
+
+# Picture of release 2.0 with its flavors marked (release 1.2's picture script: LVT
+# orange, LVT clock tree yellow, SLVT magenta, RVT left plain), for runs/
+$(GRADE_RECOVERY)/flavors.png: $(LEAK)/flavor_png.py $(GRADE_RECOVERY)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -no_init -no_splash -threads 4 -exit \
+		$(LEAK)/flavor_png.py $(GRADE_RECOVERY)/6_final.odb $@
+
+runs/grade_1300.png: $(GRADE_RECOVERY)/flavors.png
+	convert $< -resize 640x -colors 64 $@
+
+.PHONY: grade-picture
+grade-picture: runs/grade_1300.png
+
+# Sign-off of every release
+# make -j2 signoff runs the grade's chain beside the 1.x chain. Detailed routing and the
+# timing ECO each take 23 to 25 GB, so within make signoff the grade's route waits for
+# release 1.1's route, which itself follows release 1.0's route and timing ECO, and no
+# two of those stages overlap on a 48 GB machine.
+signoff: signoff-grade
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(GRADE_DIR)/6_route.odb: | $(CLAMP_DIR)/6_route.odb
+endif
