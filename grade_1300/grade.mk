@@ -195,12 +195,15 @@ $(GRADE_CLOSED_SPEF): $(GRADE_DIR)/7_closed.hash
 # Leakage recovery: release 1.2's swap and repair rules, run on the grade's database
 # LVT cells go to their RVT twins wherever every endpoint keeps the 10 ps guard band,
 # with each mode timed at each corner as sign-off times it. The rules are release 1.2's,
-# given the grade's folder, start, parasitics and SDC. They run in a folder of their own,
+# given the grade's folder, start, parasitics and SDC, and the grade's script folder, where
+# swap.tcl reads release 1.2's with a tolerance of 0.001 ps on endpoints that start under
+# the guard band (grade_1300/recovery/swap.tcl says why). They run in a folder of their own,
 # whose later rules (release 1.2's finish and views) are not used, and their result is
 # copied where the grade's finish reads it, only when its content changes.
 GRADE_SWAP_DIR := $(GRADE_DIR)/swap
 GRADE_RECOVERY := $(GRADE_DIR)/recovery
-GRADE_RECOVERY_MAKE = $(MAKE) --no-print-directory LEAK_DIR=$(GRADE_SWAP_DIR) LEAK_START=$(GRADE_DIR)/6_final.odb \
+GRADE_RECOVERY_MAKE = $(MAKE) --no-print-directory LEAK=$(GRADE)/recovery LEAK_DIR=$(GRADE_SWAP_DIR) \
+	LEAK_START=$(GRADE_DIR)/6_final.odb \
 	LEAK_SPEF=$(GRADE_CLOSED_SPEF) SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) \
 	SDC_SHARED='$(GRADE_SDC_SHARED)'
 
