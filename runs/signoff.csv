@@ -14,6 +14,21 @@ osoyoos_me,setup_slack_ns,0.005495
 osoyoos_me,synth_cells,45283
 osoyoos_me,timed_endpoints,34042
 osoyoos_me,wire_length_um,413384
+osoyoos_me_1300,bench_cycles_per_block,70
+osoyoos_me_1300,bench_step_gap,12
+osoyoos_me_1300,cell_area_um2,7933.93
+osoyoos_me_1300,core_area_um2,23082.7
+osoyoos_me_1300,die_area_um2,23752.9
+osoyoos_me_1300,excepted_endpoints,592
+osoyoos_me_1300,exceptions,6
+osoyoos_me_1300,hold_slack_ns,0.003189
+osoyoos_me_1300,max_delays_ns,0.7692
+osoyoos_me_1300,period_ns,0.7692
+osoyoos_me_1300,power_mw,60.5101
+osoyoos_me_1300,setup_slack_ns,0.005038
+osoyoos_me_1300,synth_cells,45888
+osoyoos_me_1300,timed_endpoints,34110
+osoyoos_me_1300,wire_length_um,414364
 osoyoos_me_clamp,bench_cycles_per_block,70
 osoyoos_me_clamp,bench_step_gap,12
 osoyoos_me_clamp,cell_area_um2,7721.38
