@@ -184,3 +184,202 @@ Route
    route: clk slow mean latency 349.5 ps, spread 32.1 ps (333.8 to 365.9), 358 registers on port paths within 10.7 ps of the mean
    route: 0 pins over 73% of a slew or capacitance limit at slow
    route: 0 violations after detailed route
+
+Timing ECO
+----------
+
+``make grade-eco`` (``flow/eco.tcl``, unchanged) on extracted parasitics: one cell resized, seven nets routed again, 0 violations after detailed route, in 22.4 minutes with a peak of 24.7 GB::
+
+   eco: before, func setup at SS wns 3.5 tns 0.0 ps, hold at FF wns 3.9 ps
+   eco: sized, func setup at SS wns 5.0 tns 0.0 ps, hold at FF wns 3.9 ps
+   eco: 1 cells resized, 0 added, 0 removed, 0 moved, 7 nets to route again
+   eco: 0 violations after detailed route
+   eco: after, func setup at SS wns 5.0 tns 0.0 ps, hold at FF wns 3.2 ps
+
+Its first start stopped at the script's own memory check before detailed route (``eco: 22.3 GB available, and detailed route needs 24``): the session holds about 22 GB itself when it checks, and the machine had a little less free than the check asks for. The second start, with nothing else running, passed the check.
+
+By class at the timing-closed database, no failing endpoint was left, so no class needed a fix of its own beyond those above: the SRAM read and the north inputs closed at placement with the grade's netlist and the flow's repair, and stayed closed through the tree and routing with the repair after each.
+
+Leakage recovery
+----------------
+
+``make grade-recovery``: release 1.2's swap and repair rules (``eco/leakage_recovery/leakage.mk``) with the grade's folder, start database (``build/grade_1300/6_final.odb``), its extracted SPEF and the grade's SDC. Before the swap the standard cells leak 0.6948 mW at SS (``make check-leakage`` on the timing-closed database), above the aim of 0.619 mW.
+
+The first swap session stopped: in its first round, ``u_search.u_aligner.span[21]_reg/D`` at SS, which starts under the 10 ps guard band at 9.186 ps and so may lose nothing, read 0.000014 ps less with no swapped cell in its reach, and release 1.2's script stops when no swap back can mend an endpoint. ``grade_1300/recovery/swap.tcl`` reads release 1.2's script unchanged and sets its tolerance on such endpoints from 0 to 0.001 ps, the step that sign-off rounds slack to. With it::
+
+   swap: 48451 LVT candidates, kept 928 clock tree cells, 23 on reference clock nets, 75015 taps, fill and decaps, 0 without a twin
+   swap: func start slow setup 5.04 hold 21.33 ps
+   swap: func start fast setup 178.15 hold 3.19 ps
+   swap: tolerance 0.001 ps on endpoints that start under the guard band (grade_1300/recovery/swap.tcl)
+   swap: 125 scene endpoints start under the guard band of 10 ps
+   swap: round 300 ps,  8669 swapped, 1239 swapped back in 4 passes,   7430 in all
+   swap: round  14 ps,  1154 swapped, 1150 swapped back in 1 passes,  34038 in all
+   swap: single cells, 1243 of 2000 swapped
+   swap: func end slow setup 5.04 hold 29.58 ps
+   swap: func end fast setup 175.28 hold 3.19 ps
+   swap: func session, 33673 cells swapped to RVT
+   swap: shift session, 33662 cells swapped to RVT
+   swap: round 1 shift_fast: 2 cells swapped back in 1 passes
+   swap: repair settled, 33660 cells swapped to RVT
+
+The repair sessions (each mode at each corner, the SDC read afresh) swapped back two cells in the first round and none in the second, and listed no endpoint that they could not mend, so the grade has no pending row. Worst setup and hold slack are unchanged by the swap, +5.04 ps and +3.19 ps.
+
+Sign-off of the working build
+-----------------------------
+
+``make signoff-grade SIGNOFF_FLAGS=--record`` on commit ef2fe2b's working build (sign-off 7.9 minutes, 9.0 GB; the own checks 4.4 minutes)::
+
+   PASS  slack        36 of 36 items passed, 164 s
+   PASS  clocks       16 of 16 items passed, 462 s
+   PASS  electrical   13 of 13 items passed, 160 s
+   PASS  ir           2 of 2 items passed, 417 s
+   PASS  mutants      2 of 2 items passed, 453 s
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   figures: bench_cycles_per_block=70 bench_step_gap=12 synth_cells=45888 die_area_um2=23753 core_area_um2=23083 cell_area_um2=7933.9 wire_length_um=4.1436e+05 power_mw=60.51 period_ns=0.7692 setup_slack_ns=0.005038 hold_slack_ns=0.003189 timed_endpoints=34110 exceptions=6 excepted_endpoints=592 max_delays_ns=0.7692
+   SIGNOFF PASS osoyoos_me_1300: 30 passed; not applicable: frozen, antenna, levels, record
+   check-reset: PASS, 0 X or Z on control outputs in 282 samples after power-up, core reset and register-port reset
+   check-scan: PASS, 0 mismatches shifting 80 bits through 8 chains of 1109/1110/1109/1110/1109/1110/1110/184 registers, 0 scan flops off the chains, 0 flops without scan
+   check-util: PASS, utilization 61.6% (ceiling 65%), SLVT 2.1% (ceiling 35%)
+   check-fanout: PASS, worst fanout 24 sinks past buffers (u_search.stage1_left[3]_reg_clone4), 0 registers over 24
+   check-stages: PASS, spread 50.3 ps between stage 3 (1087.7 ps) and stage 9 (1037.3 ps), limit 153.8 ps (20% of 769.2 ps), propagated clocks, parasitics estimated from placement
+   check-leakage: PASS, standard-cell leakage 0.3696 mW at SS (ceiling 0.619 mW), block 0.557 mW at TT with the SRAMs' estimate
+
+The worst path of each mode and corner, as sign-off timed them (``slack`` items):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack (ps)
+     - path
+   * - setup, func, SS
+     - +5.038
+     - ``u_window.u_win1_right.u_ram/rd_out[246]`` to ``u_search.u_aligner.span[174]_reg/D`` (SRAM read, an estimate)
+   * - setup, func, TT
+     - +118.9
+     - ``result_ready`` to ``u_result_queue.result_data[10]_reg/D``
+   * - setup, func, FF
+     - +175.4
+     - ``result_ready`` to ``u_result_queue.result_data[10]_reg/D``
+   * - hold, func, SS
+     - +29.6
+     - ``u_search.g_lane[13].u_lane.total0[0]_reg/QN`` to ``u_search.stage7_slot_reg_clone4/SI``
+   * - hold, func, TT
+     - +16.0
+     - ``u_result_queue.position[2][7]_reg/QN`` to ``u_fill.write_data_right[242]_reg/SI``
+   * - hold, func, FF
+     - +3.189
+     - ``u_result_queue.position[2][7]_reg/QN`` to ``u_fill.write_data_right[242]_reg/SI``
+   * - setup, shift, SS / TT / FF
+     - +334.6 / +449.7 / +515.4
+     - ``rst_n`` to ``u_rst_sync.sync_stage1_reg/D`` (the crossing bound of 769.2 ps)
+   * - hold, shift, SS / TT / FF
+     - +29.6 / +16.0 / +3.189
+     - as in func mode
+
+Clock slew at TT is 26.9 ps at most (limit 60); the north port registers lie within 8.9 ps of the mean clock arrival at SS (limit 38.5 ps, 5% of the period). Static IR drop is 0.92% on VDD and 0.86% on VSS at 60.51 mW on the sustained workload at TT, with 3 mW for each SRAM (estimates). 29 of 30 mutants are caught; the survivor is the one set aside at ``me_sequencer.sv`` line 128 in every release.
+
+Leakage by flavor and class
+---------------------------
+
+``make check-leakage`` at each corner, OpenSTA's state-weighted figures with the default activity, in mW; the SRAMs' 0.516 mW (typical view, an estimate) is left out. Releases 1.1 and 1.2 from their own final databases and SPEF, release 2.0 before and after the swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1 SS / TT / FF
+     - release 1.2
+     - 2.0 timing-closed
+     - release 2.0
+   * - flops
+     - 0.207 / 0.0214 / 0.0117
+     - 0.072 / 0.0067 / 0.0038
+     - 0.208 / 0.0214 / 0.0117
+     - 0.087 / 0.0084 / 0.0047
+   * - clock tree
+     - 0.042 / 0.0040 / 0.0021
+     - 0.042 / 0.0040 / 0.0021
+     - 0.042 / 0.0040 / 0.0021
+     - 0.042 / 0.0040 / 0.0021
+   * - hold buffers
+     - 0.003 / 0.0002 / 0.0001
+     - 0.003 / 0.0002 / 0.0001
+     - 0.003 / 0.0002 / 0.0002
+     - 0.003 / 0.0002 / 0.0002
+   * - other logic
+     - 0.367 / 0.0388 / 0.0213
+     - 0.135 / 0.0138 / 0.0089
+     - 0.442 / 0.0502 / 0.0285
+     - 0.237 / 0.0284 / 0.0177
+   * - standard cells
+     - 0.619 / 0.0643 / 0.0352
+     - 0.251 / 0.0247 / 0.0149
+     - 0.695 / 0.0759 / 0.0424
+     - 0.370 / 0.0410 / 0.0246
+   * - LVT cells
+     - 49,336: 0.591 at SS
+     - 10,596: 0.160
+     - 49,402: 0.601
+     - 15,742: 0.220
+   * - RVT cells
+     - 3,476: 0.006
+     - 42,216: 0.070
+     - 3,608: 0.006
+     - 37,268: 0.062
+   * - SLVT cells
+     - 347: 0.022
+     - 347: 0.022
+     - 1,133: 0.088
+     - 1,133: 0.088
+
+Release 2.0's standard cells leak 0.370 mW at SS, 60% of release 1.1's and under the aim of 0.619 mW; 1,133 SLVT cells, 2.1% of the logic, hold 0.088 mW of it, four times release 1.1's 347. The swap reached fewer cells than in release 1.2 (33,660 against 38,740), because at the shorter period more paths lie within the guard band.
+
+VT plan against what was reached
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan (``doc/plan.rst``, 1.3 GHz grade)
+     - reached
+   * - SLVT cells after routing
+     - 1,000 to 2,000 (2 to 4%)
+     - 1,133 (2.1%), 859 of them at placement
+   * - clock buffers and gates
+     - LVT
+     - 928 clock tree cells, all LVT
+   * - leakage before the swap, SS
+     - 0.69 to 0.77 mW
+     - 0.695 mW
+   * - leakage after the swap, SS / TT / FF
+     - 0.30 to 0.40 / 0.03 to 0.04 / 0.02 mW
+     - 0.370 / 0.041 / 0.025 mW
+
+Views
+-----
+
+``make grade-compare-views`` on the committed views of release 2.0 against release 1.2's::
+
+   compare-views: pin table byte-equal, 507 lines
+   compare-views: LEF pins equal, 457 pins
+   compare-views: LEF obstructions on M8: equal, 104 shapes
+   compare-views: LEF obstructions on M9: equal, 32 shapes
+   compare-views: func SDC periods: cfg_clk 4000.0 -> 4000.0 ps, clk 841.7 -> 769.2 ps
+   compare-views: func input max on clk for scan_en scan_in[0] scan_in[1] scan_in[2]: 336.68 -> 307.68 ps (40% of the chain's clock period)
+   compare-views: func output max on clk for scan_out[0] scan_out[1] scan_out[2] scan: 336.68 -> 307.68 ps (40% of the chain's clock period)
+   compare-views: func SDC: 18 of 20 port budgets equal
+   compare-views: shift SDC: 12 of 12 port budgets equal
+   compare-views: Liberty osoyoos_me_slow.lib: compare-lib: grade_1300/views/osoyoos_me_slow.lib against eco/leakage_recovery/views/osoyoos_me_slow.lib: 3710 of 3748 figures differ
+   compare-views: Liberty osoyoos_me_slow.lib: compare-lib: change from -120.987 (fill_ready clk rising_edge) to +79.288 (csr_addr[7] cfg_clk hold_rising), median +0.003
+   compare-views: Liberty osoyoos_me_fast.lib: compare-lib: change from -44.120 (result_ready clk setup_rising) to +39.971 (csr_addr[2] cfg_clk hold_rising), median +0.005
+   compare-views: PASS, pins, pin table and port budgets equal to release 1.2's
+
+The LEF's obstructions on M1 to M9 are equal shape for shape as well. The north and register port budgets are equal; the scan ports' budgets are 40% of the chain's clock, as in release 1.0's constraints, so they follow the period. Nearly every Liberty figure moved, since every register and wire is new, but the median change is +0.003 ps at SS and +0.005 ps at FF; the largest at SS is ``fill_ready``'s clock-to-output, 121 ps earlier. ``make grade-compare-views-selftest`` gives the script release 1.2's views with the pin table a line short, which it must fail, and it does.
+
+Picture
+-------
+
+``runs/grade_1300.png`` (``make runs/grade_1300.png``, release 1.2's flavor picture script on release 2.0): LVT orange, LVT clock tree yellow, SLVT magenta, RVT unmarked. The SLVT cells gather beside the SRAMs on the west and east edges, where the read data meets the aligner, and the LVT cells left after the swap mark the critical logic of the row pipeline between them.
