@@ -265,7 +265,7 @@ In functional mode ``scan_en`` must be held at 0. The functional constraints set
 Views
 -----
 
-The current hand-off is release 1.2, whose views are committed in ``eco/leakage_recovery/views/``. Release 1.1's views are in ``eco/clamp_flags/views/`` and release 1.0's in ``views/``. Each release's views are written from its own final database by the same script: ``make views`` writes release 1.0's from ``build/flow/6_final.odb``, ``make clamp-views`` release 1.1's from ``build/clamp_flags/6_final.odb`` and ``make leakage-views`` release 1.2's from ``build/leakage_recovery/6_final.odb``. They hold the GDS (linked from the finish stage, fill included), the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist without physical cells, SPEF for both corners, the SDC of each mode and the pin table. The LEF, the Liberty models, the SDC files and the pin table are committed by ``make views-commit``, ``make clamp-views-commit`` and ``make leakage-views-commit``, and each release's sign-off compares its committed views with a fresh build. ``make check-views`` (with ``CHECK_VIEWS_DIR=eco/clamp_flags/views`` for release 1.1 and ``CHECK_VIEWS_DIR=eco/leakage_recovery/views`` for release 1.2) reads the committed views into a fresh OpenROAD session with the kit, places the block on a top outline with every port behind a kit buffer, and times one path each way at SS and FF (``runs/views.rst``).
+The current hand-off is release 1.2 at 1.188 GHz, whose views are committed in ``eco/leakage_recovery/views/``, and release 2.0 at 1.3 GHz, whose views are committed in ``grade_1300/views/`` (see The 1.3 GHz part, below). Release 1.1's views are in ``eco/clamp_flags/views/`` and release 1.0's in ``views/``. Each release's views are written from its own final database by the same script: ``make views`` writes release 1.0's from ``build/flow/6_final.odb``, ``make clamp-views`` release 1.1's from ``build/clamp_flags/6_final.odb`` and ``make leakage-views`` release 1.2's from ``build/leakage_recovery/6_final.odb``. They hold the GDS (linked from the finish stage, fill included), the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist without physical cells, SPEF for both corners, the SDC of each mode and the pin table. The LEF, the Liberty models, the SDC files and the pin table are committed by ``make views-commit``, ``make clamp-views-commit`` and ``make leakage-views-commit``, and each release's sign-off compares its committed views with a fresh build. ``make check-views`` (with ``CHECK_VIEWS_DIR=eco/clamp_flags/views`` for release 1.1 and ``CHECK_VIEWS_DIR=eco/leakage_recovery/views`` for release 1.2) reads the committed views into a fresh OpenROAD session with the kit, places the block on a top outline with every port behind a kit buffer, and times one path each way at SS and FF (``runs/views.rst``).
 
 The LEF has one supply port per bump, on the M8 and M9 straps under each 16 um pad. M1 to M7 are blocked over the whole die, and M8 and M9 everywhere but at the pads. The SDC files are self-contained. Their port budgets are written as plain numbers counted from the ``clk`` and ``cfg_clk`` ports, because the block's reference (the mean arrival at its registers) does not exist at the top. They are exact for setup at SS and for hold at FF. One SDC serves both corners, so hold at SS and setup at FF at the ports are off by the difference in insertion delay between the corners.
 
@@ -347,3 +347,50 @@ Release 1.2 lowers the block's leakage. It swaps 38,740 LVT cells of the routed 
 
 The GDS holds RVT cell layouts, which draw no threshold-voltage implant, beside LVT and SLVT ones. The kit's rules allow any order of flavors (``runs/leakage_recovery.rst``). Decaps and fill keep their LVT masters. The texture unit needs the new GDS, netlist and Liberty models, and the new SDC views if it reads the port budgets from them. The Liberty models carry no leakage, so the figures above are the ones to use. The power table above is release 1.1's; for release 1.2 the total on the same workload is 0.9 mW lower.
 
+
+The 1.3 GHz part, release 2.0
+-----------------------------
+
+Release 2.0 is the sampler for the GPU's faster bin, which runs the texture unit at 1.3 GHz. It drops into the same place as release 1.2: the outline, the pins, their order and shapes, the bumps and the port budgets are the same, so the texture unit needs no change beyond the new views. It was built from synthesis at 769.2 ps (``runs/grade_1300.rst``); its views are committed in ``grade_1300/views/``, and ``make grade-views`` writes them with the GDS, netlist and SPEF from ``build/grade_1300/recovery/6_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (1.188 GHz)
+     - release 2.0 (1.3 GHz)
+   * - outline, LEF pins and obstructions, pin table, pin order, bumps
+     - as placed in the texture unit
+     - the same; the pin table byte-equal, every LEF pin and obstruction equal (``make grade-compare-views``)
+   * - function, registers, ID, result format, bench
+     - release 1.1's (ID 0x4F4D0002)
+     - the same
+   * - core clock ``clk``
+     - 841.7 ps
+     - 769.2 ps; ``cfg_clk`` 4 ns and scan shift 10 ns as before
+   * - north and register port budgets
+     - 380 ps in, 340 ps out, 1.6 ns each way, from the mean register clock arrival
+     - the same, in picoseconds; the scan ports' budgets are 40% of the chain's clock and follow the period (307.68 ps)
+   * - SDC views
+     - period 841.7 ps
+     - period 769.2 ps and the crossings' bound of 769.2 ps; the budgets counted from the grade's own reference registers
+   * - Liberty models
+     - release 1.2's arcs
+     - new arcs from a new netlist and layout; 3,710 of 3,748 figures at SS differ, with a median change of +0.003 ps, from 121 ps earlier (``fill_ready``'s clock-to-output) to 79 ps later
+   * - GDS and netlist
+     - release 1.2's cells
+     - a new layout: 54,143 logic cells, 15,742 LVT, 37,268 RVT and 1,133 SLVT (2.1%)
+   * - clock insertion delay at SS
+     - 284.7 to 374.2 ps
+     - mean 328.0 ps, spread 33.6 ps (the hand-off views session)
+   * - power on the sustained workload, TT
+     - 55.88 mW
+     - 60.51 mW at 1.3 GHz, with 3 mW for each SRAM (estimate)
+   * - static IR drop
+     - 0.83% VDD, 0.78% VSS (release 1.1's)
+     - 0.92% VDD, 0.86% VSS
+   * - standard-cell leakage (OpenSTA, default activity)
+     - 0.251 mW at SS, 0.025 at TT, 0.015 at FF
+     - 0.370 mW at SS, 0.041 at TT, 0.025 at FF
+
+The texture unit needs release 2.0's GDS, netlist, Liberty models and SDC views for the 1.3 GHz bin, and times the block at 769.2 ps. Hold at FF through the block is +3.2 ps in its own timing, so the Liberty models' hold figures, which carry no derate, read a few picoseconds better than that. Everything that the notes above say of placement, clocks, resets, power, scan and views holds for release 2.0 as for release 1.2.

@@ -196,9 +196,49 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0
      - 53,101, 53,159 and 53,159
      - 38,740 swapped to RVT in release 1.2
+   * - release 1.2 timed at the 1.3 GHz grade's 769.2 ps (``grade_1300.rst``, Release 1.2 at 769.2 ps)
+     - b866be3
+     - timing of the routed release 1.2, with SLVT swapped in a scratch session
+     - -66.5 (-47.5 with 11,668 SLVT)
+     - -87,048
+     - not read
+     - 0
+     - 0
+     - 53,159
+     - 2,402 failing endpoints, 302 after SLVT
+   * - release 2.0, release 1.0's ABC script (``grade_1300.rst``, Placement judgement)
+     - b866be3
+     - placement and repair
+     - -6.0
+     - -13.4
+     - not run
+     - not run
+     - not run
+     - 50,145
+     - 13,600, 1,440 SLVT
+   * - release 2.0, the grade's ABC script (``grade_1300.rst``)
+     - b866be3
+     - placement, clock tree, route, timing ECO
+     - +4.0 placed, -0.5 after the tree, -0.2 after global route, +5.0 after the ECO
+     - 0.0
+     - +3.2 at FF
+     - 0
+     - 0
+     - 49,238 placed, 54,143 routed
+     - 13,657 placed, 1,133 SLVT routed
+   * - release 2.0: leakage recovery and sign-off on the working build (``grade_1300.rst``, Sign-off of the working build)
+     - ef2fe2b
+     - swap and repair, GDS, views, sign-off
+     - +5.0
+     - 0
+     - +3.2 at FF
+     - 0
+     - 0
+     - 54,143
+     - 7,934 of cells, 33,660 swapped to RVT
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 
 The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault known to need an RTL change. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first was commit 4905439, for cases 8 and 10 of the second design review. The second, commit 33397af, added the clamp flags for the frame interpolator, and was made on the routed release 1.0 as a functional ECO (``eco_clamp.rst``). Since commit 19e4c6e that change is a patch in ``eco/clamp_flags/``, and ``rtl/`` holds release 1.0 again (``eco_layout.rst``).
 
-``layout.png`` is the routed block of release 1.0, drawn by ``flow/layout_png.tcl`` and reduced, with the SRAM names, by ``make runs/layout.png``. ``patch.png`` rings the cells that release 1.1's patch added (``make runs/patch.png``). ``flavors.png`` marks the cells that kept LVT or SLVT in release 1.2 (``make runs/flavors.png``).
+``layout.png`` is the routed block of release 1.0, drawn by ``flow/layout_png.tcl`` and reduced, with the SRAM names, by ``make runs/layout.png``. ``patch.png`` rings the cells that release 1.1's patch added (``make runs/patch.png``). ``flavors.png`` marks the cells that kept LVT or SLVT in release 1.2 (``make runs/flavors.png``), and ``grade_1300.png`` those of release 2.0 (``make runs/grade_1300.png``).
