@@ -383,3 +383,13 @@ Picture
 -------
 
 ``runs/grade_1300.png`` (``make runs/grade_1300.png``, release 1.2's flavor picture script on release 2.0): LVT orange, LVT clock tree yellow, SLVT magenta, RVT unmarked. The SLVT cells gather beside the SRAMs on the west and east edges, where the read data meets the aligner, and the LVT cells left after the swap mark the critical logic of the row pipeline between them.
+
+``signoff run signoff/osoyoos_me_1300.toml --release`` then ran on the same working build with its own ``--out``, planting each of the seven faults of ``signoff/osoyoos_me_1300.faults.toml`` in a copy of the project and its build and comparing the record just written::
+
+   PASS  faults       7 of 7 items passed, 418 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS osoyoos_me_1300: 31 passed; not applicable: frozen, antenna, levels
+
+Each own check failed on its planted fault for the reason named: check-reset on the grade's copy with the result queue's written flags unreset, check-scan on a tied scan enable and on a lengthened chain record, check-util on every logic cell in SLVT, check-fanout on a merged clone, check-stages on the argmin's second fold in RVT at the grade's 153.8 ps limit, and check-leakage on every LVT and RVT cell in SLVT at the 0.619 mW aim.
+
+CI (``bash .ci/run`` with ``CI=true`` and an empty ``HOME``) passed on a clean clone of commit 5e0d25e in 15 minutes, beside the clean run below and the ``--release`` run; ``make grade-function`` took 21 s and ``make grade-compare-views-selftest`` under a second.

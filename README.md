@@ -90,7 +90,6 @@ Open:
 - Release 2.0's clean run: `make signoff-grade SIGNOFF_FLAGS=--record` from a `git archive` export of commit ef2fe2b, with the lock beside it, was started on 2026-12-24 and had not finished when this README was written; its result will be recorded in `runs/grade_1300.rst`. The run of `make -j2 signoff` that builds and signs off all four releases from one export has not been made. Release 2.0's figures here and in `runs/signoff.csv` are the working build's. An earlier export of commit 69ccfb0 built the grade to the same bytes as the working build through the clock tree (`1_synth.v`, `5_repair.odb`, `5_cts.odb`); its routed database differed in bytes and was not compared in content before that run was stopped for the recovery fix.
 - Release 2.0's leakage recovery reads release 1.2's swap script through `grade_1300/recovery/swap.tcl`, which sets the script's tolerance on endpoints that start under the guard band from 0 to 0.001 ps by a trace on its variable: with none, an endpoint that lost 0.000014 ps with no swapped cell in its reach stopped the swap. Release 1.2's own run is unchanged.
 - Release 2.0's SDC (`grade_1300/constraints/`) repeats release 1.0's three constraint files with the period and the crossings' bound changed, since those files are locked as released and set both values themselves. `grade_1300/grade.mk` repeats the shape of the stage recipes of `flow/physical.mk` and `flow/backend.mk` and the views recipe of the earlier releases, for the same reason.
-- Release 2.0's `--release` run on the working build was running when this README was written (faults of `signoff/osoyoos_me_1300.faults.toml`).
 - A mutant survives in release 1.0's `rtl/me_sequencer.sv` line 128, and at line 128 of the patched copy in release 1.1 (bit 3 of a position compared with 224). No reachable input shows it, so it is listed rather than tested (`runs/signoff_run3.rst`).
 - The bench list stays at the tool's limit of twelve runs, so the clamp flags are tested inside the existing runs (`window_edge` gained three windows in the test patch).
 - The Liberty models carry no derate, because the model writer ignores them, so hold through a model reads a few picoseconds better than the block's own timing (`runs/views.rst`).
@@ -110,7 +109,7 @@ RTL freeze: the RTL was frozen at commit 1aae354 and changed once, at commit 490
 
 | release | built by | sign-off configuration | hand-off views | clean run | result |
 |---|---|---|---|---|---|
-| 2.0 (1.3 GHz grade, hand-off for the faster bin) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | the grade's own chain from an export of ef2fe2b, running (see Open) | working build of ef2fe2b: SIGNOFF PASS, 30 passed, lock compared, every own check passing |
+| 2.0 (1.3 GHz grade, hand-off for the faster bin) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | the grade's own chain from an export of ef2fe2b, running (see Open) | working build of ef2fe2b: SIGNOFF PASS, 30 passed, lock compared, every own check passing; `--release`: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
 | 1.2 (hand-off at 1.188 GHz) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | `make signoff SIGNOFF_FLAGS=--record` from an export of 1a3624b without history, 2026-12-24 (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 1 listed endpoint; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
 | 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | the clean run of 1a3624b, 2026-12-24, as that of 19e4c6e before it (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's in the run of 19e4c6e (not compared in the run of 1a3624b); `--release` on the run of 1a3624b: SIGNOFF PASS, 32 passed, record compared, 8 of 8 faults caught |
 | 1.0 | `make finish` from `rtl/` and `flow/` | `signoff/osoyoos_me.toml` | `views/` | the same run | SIGNOFF PASS, 30 passed, lock compared, every own check passing; figures equal to its record (`runs/release.rst`); `--release` on the clean run of 1a3624b: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
@@ -125,7 +124,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, release 2.0's `signoff run signoff/osoyoos_me_1300.toml --only lock,design,bench` (`make grade-function`, the bench at 769.2 ps) and the self-test of its view comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 12 minutes on a clean clone of commit 740345d. `bash .ci/run` installs what is missing and calls it.
+which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, release 2.0's `signoff run signoff/osoyoos_me_1300.toml --only lock,design,bench` (`make grade-function`, the bench at 769.2 ps) and the self-test of its view comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 15 minutes on a clean clone of commit 5e0d25e, beside a running build and sign-off. `bash .ci/run` installs what is missing and calls it.
 
 Release 1.0 in `build/flow`: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make eco`, `make gds`, `make views`, `make views-commit` (copies the small views to `views/`), `make layout-png` and `make runs/layout.png`.
 
