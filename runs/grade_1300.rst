@@ -393,3 +393,16 @@ Picture
 Each own check failed on its planted fault for the reason named: check-reset on the grade's copy with the result queue's written flags unreset, check-scan on a tied scan enable and on a lengthened chain record, check-util on every logic cell in SLVT, check-fanout on a merged clone, check-stages on the argmin's second fold in RVT at the grade's 153.8 ps limit, and check-leakage on every LVT and RVT cell in SLVT at the 0.619 mW aim.
 
 CI (``bash .ci/run`` with ``CI=true`` and an empty ``HOME``) passed on a clean clone of commit 5e0d25e in 15 minutes, beside the clean run below and the ``--release`` run; ``make grade-function`` took 21 s and ``make grade-compare-views-selftest`` under a second.
+
+Clean run of release 2.0
+------------------------
+
+``git archive`` wrote commit ef2fe2b (with release 2.0's committed views) into an empty folder with the lock beside it, and ``make signoff-grade SIGNOFF_FLAGS=--record`` ran there on 2026-12-24 from 10:36 to 12:42 UTC, 2 h 5 min with a peak of 25.2 GB, beside the working build's ``--release`` run and a CI run. It built release 1.1's copy and the grade from synthesis to the swap, GDS and views, and signed it off::
+
+   SIGNOFF PASS osoyoos_me_1300: 30 passed; not applicable: frozen, antenna, levels, record
+   figures: ... power_mw=60.511 period_ns=0.7692 setup_slack_ns=0.005037 hold_slack_ns=0.003189 ...
+   check-reset: PASS, check-scan: PASS, check-util: PASS (SLVT 2.1%), check-fanout: PASS (24 sinks)
+   check-stages: PASS, spread 54.1 ps between stage 3 (1091.4 ps) and stage 9 (1037.3 ps), limit 153.8 ps (20% of 769.2 ps)
+   check-leakage: PASS, standard-cell leakage 0.3698 mW at SS (ceiling 0.619 mW), block 0.557 mW at TT with the SRAMs' estimate
+
+The lock was compared (3 items) and ``rebuilt`` found the committed views equal to the ones that the run built. The run's netlist, placement and clock tree are byte-equal to the working build's (``1_synth.v``, ``5_cts.odb``, and the timing-closed ``6_final.v``), but its detailed route is not: the router's log first differs in its first iteration (5,634 violations at 80% against 5,630), and ``compare_db.py`` between the two routed databases finds 281 nets with other wires. So the parasitics, and with them the swap, differ a little: the func session swapped 33,663 cells against 33,673. The figures differ in the fourth digit (setup +5.037 against +5.038 ps, 60.511 against 60.510 mW, 414,369 against 414,364 um of wire); ``runs/signoff.csv`` keeps the working build's rows, which are within the 2% that ``record`` allows of these.

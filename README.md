@@ -6,7 +6,7 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`. Release 1.2 swaps 38,740 LVT cells to their RVT twins, and `runs/flavors.png` shows the cells that kept a faster flavor (LVT orange, LVT clock tree yellow, SLVT magenta), where the critical logic lies. `runs/grade_1300.png` is release 2.0 in the same colours.
 
-**Status: releases 1.0, 1.1, 1.2 and 2.0 signed off; the hand-off to the texture unit is release 1.2 at 1.188 GHz and release 2.0 at 1.3 GHz.** Release 2.0 is a speed grade for the GPU's faster bin: release 1.1's function built from synthesis at a 769.2 ps core clock in `grade_1300/`, in the outline, SRAM places, pin table and pin order of release 1.2, with its leakage recovered by release 1.2's swap (`runs/grade_1300.rst`). Its SIGNOFF PASS comes from the working build of commit ef2fe2b, and its own clean run from an export of that commit is running (see Open). Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. One `make signoff` from an export of commit 1a3624b without its history, with the locked limits beside it, built and signed off releases 1.0, 1.1 and 1.2 (`runs/leakage_recovery.rst`, Clean run), as one of commit 19e4c6e had done for releases 1.0 and 1.1 (`runs/eco_layout.rst`); release 2.0 has not yet been part of such a run of all four.
+**Status: releases 1.0, 1.1, 1.2 and 2.0 signed off; the hand-off to the texture unit is release 1.2 at 1.188 GHz and release 2.0 at 1.3 GHz.** Release 2.0 is a speed grade for the GPU's faster bin: release 1.1's function built from synthesis at a 769.2 ps core clock in `grade_1300/`, in the outline, SRAM places, pin table and pin order of release 1.2, with its leakage recovered by release 1.2's swap (`runs/grade_1300.rst`). Its SIGNOFF PASS comes from the working build of commit ef2fe2b, and its own clean run from an export of that commit passed too (`runs/grade_1300.rst`, Clean run of release 2.0); the run of all four releases from one export follows. Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. One `make signoff` from an export of commit 1a3624b without its history, with the locked limits beside it, built and signed off releases 1.0, 1.1 and 1.2 (`runs/leakage_recovery.rst`, Clean run), as one of commit 19e4c6e had done for releases 1.0 and 1.1 (`runs/eco_layout.rst`); release 2.0 has not yet been part of such a run of all four.
 
 ## Targets
 
@@ -79,7 +79,7 @@ Release 2.0, the 1.3 GHz grade, from `make signoff-grade SIGNOFF_FLAGS=--record`
 | DRC, LVS, equivalence, routing | clean, M1 to M7 | all pass | `signoff run` | closed |
 | coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30, 20 of 20 | `signoff run` | closed |
 | hand-off views | committed equal built | `grade_1300/views/` | `signoff run`, rebuilt | closed |
-| clean run | `make signoff` from an export builds and signs off 1.0, 1.1, 1.2 and 2.0 | the grade's own chain from an export of ef2fe2b is running; the run of all four is not done | | open |
+| clean run | `make signoff` from an export builds and signs off 1.0, 1.1, 1.2 and 2.0 | the grade's own `make signoff-grade` from an export of ef2fe2b: SIGNOFF PASS, lock compared, views rebuilt equal, every own check passing (2 h 5 min, 25.2 GB); the run of all four from one export is not done | `runs/grade_1300.rst` | open |
 
 ## What is closed and what is open
 
@@ -87,7 +87,7 @@ Closed: the specification and interface (`doc/`), the model and the cycle model,
 
 Open:
 
-- Release 2.0's clean run: `make signoff-grade SIGNOFF_FLAGS=--record` from a `git archive` export of commit ef2fe2b, with the lock beside it, was started on 2026-12-24 and had not finished when this README was written; its result will be recorded in `runs/grade_1300.rst`. The run of `make -j2 signoff` that builds and signs off all four releases from one export has not been made. Release 2.0's figures here and in `runs/signoff.csv` are the working build's. An earlier export of commit 69ccfb0 built the grade to the same bytes as the working build through the clock tree (`1_synth.v`, `5_repair.odb`, `5_cts.odb`); its routed database differed in bytes and was not compared in content before that run was stopped for the recovery fix.
+- Release 2.0's clean run: `make signoff-grade SIGNOFF_FLAGS=--record` from a `git archive` export of commit ef2fe2b, with the lock beside it, gave SIGNOFF PASS with every own check passing, 2 h 5 min and 25.2 GB peak. The run of `make -j2 signoff` that builds and signs off all four releases from one export has not been made. Release 2.0's figures here and in `runs/signoff.csv` are the working build's. The detailed route is not repeatable at 8 threads for this design: the clean run's routed database has other wires on 281 nets than the working build's, from the router's first iteration, though netlist, placement and clock tree are byte-equal; its figures differ in the fourth digit and its views passed `rebuilt` against the committed ones.
 - Release 2.0's leakage recovery reads release 1.2's swap script through `grade_1300/recovery/swap.tcl`, which sets the script's tolerance on endpoints that start under the guard band from 0 to 0.001 ps by a trace on its variable: with none, an endpoint that lost 0.000014 ps with no swapped cell in its reach stopped the swap. Release 1.2's own run is unchanged.
 - Release 2.0's SDC (`grade_1300/constraints/`) repeats release 1.0's three constraint files with the period and the crossings' bound changed, since those files are locked as released and set both values themselves. `grade_1300/grade.mk` repeats the shape of the stage recipes of `flow/physical.mk` and `flow/backend.mk` and the views recipe of the earlier releases, for the same reason.
 - A mutant survives in release 1.0's `rtl/me_sequencer.sv` line 128, and at line 128 of the patched copy in release 1.1 (bit 3 of a position compared with 224). No reachable input shows it, so it is listed rather than tested (`runs/signoff_run3.rst`).
@@ -109,7 +109,7 @@ RTL freeze: the RTL was frozen at commit 1aae354 and changed once, at commit 490
 
 | release | built by | sign-off configuration | hand-off views | clean run | result |
 |---|---|---|---|---|---|
-| 2.0 (1.3 GHz grade, hand-off for the faster bin) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | the grade's own chain from an export of ef2fe2b, running (see Open) | working build of ef2fe2b: SIGNOFF PASS, 30 passed, lock compared, every own check passing; `--release`: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
+| 2.0 (1.3 GHz grade, hand-off for the faster bin) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | `make signoff-grade` from an export of ef2fe2b, 2026-12-24: SIGNOFF PASS, 30 passed, own checks passing | working build of ef2fe2b: SIGNOFF PASS, 30 passed, lock compared, every own check passing; `--release`: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
 | 1.2 (hand-off at 1.188 GHz) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | `make signoff SIGNOFF_FLAGS=--record` from an export of 1a3624b without history, 2026-12-24 (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 1 listed endpoint; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
 | 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | the clean run of 1a3624b, 2026-12-24, as that of 19e4c6e before it (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's in the run of 19e4c6e (not compared in the run of 1a3624b); `--release` on the run of 1a3624b: SIGNOFF PASS, 32 passed, record compared, 8 of 8 faults caught |
 | 1.0 | `make finish` from `rtl/` and `flow/` | `signoff/osoyoos_me.toml` | `views/` | the same run | SIGNOFF PASS, 30 passed, lock compared, every own check passing; figures equal to its record (`runs/release.rst`); `--release` on the clean run of 1a3624b: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
