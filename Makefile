@@ -63,6 +63,17 @@ synth-units: $(BUILD_DIR)/1_synth_units.stat
 
 place: $(BUILD_DIR)/4_place.odb
 
+# The placement recipe writes the chain record beside 4_place.odb, but flow/physical.mk
+# names only the database as its target. Without this rule a parallel make that reaches
+# the record (release 1.1's patch reads it) before placement has run stops with 'No rule'.
+$(BUILD_DIR)/4_place.chains: $(BUILD_DIR)/4_place.odb
+	@test -f $@
+
+# Likewise the swap recipe of eco/leakage_recovery/leakage.mk writes the start timing that
+# the repair's hash reads, beside the swapped database.
+$(LEAK_DIR)/timing/start_%.tsv: $(LEAK_DIR)/6_swap.odb
+	@test -f $@
+
 # Checks
 test-model:
 	$(PYTHON) -m pytest -q model

@@ -347,11 +347,12 @@ grade-picture: runs/grade_1300.png
 
 # Sign-off of every release
 # make -j2 signoff runs the grade's chain beside the 1.x chain. Detailed routing and the
-# timing ECO each take 23 to 25 GB, so within make signoff the grade's route waits for
-# release 1.1's route, which itself follows release 1.0's route and timing ECO, and no
-# two of those stages overlap on a 48 GB machine.
+# timing ECO each take 23 to 25 GB, and flow/eco.tcl stops when less than 24 GB is free
+# as its detailed route starts. Within make signoff the grade's route therefore waits for
+# release 1.1's timing ECO, which follows release 1.1's route, release 1.0's timing ECO
+# and release 1.0's route, and no two of those stages overlap on a 48 GB machine.
 signoff: signoff-grade
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-$(GRADE_DIR)/6_route.odb: | $(CLAMP_DIR)/6_route.odb
+$(GRADE_DIR)/6_route.odb: | $(CLAMP_DIR)/6_eco.odb
 endif
