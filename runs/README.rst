@@ -236,6 +236,16 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 0
      - 54,143
      - 7,934 of cells, 33,660 swapped to RVT
+   * - all four releases: clean ``make -j2 signoff`` of an export without history (``grade_1300.rst``, Clean run of all four releases)
+     - ff45727
+     - releases 1.0, 1.1, 1.2 and 2.0 to GDS and views, four sign-offs and their own checks
+     - +5.5 (1.0), +5.6 (1.1), +6.0 (1.2), +5.0 (2.0)
+     - 0
+     - +5.1, +5.1, +5.2 and +3.2 at FF
+     - 0
+     - 0
+     - 53,101, 53,159, 53,159 and 54,143
+     - 7,713, 7,721, 7,721 and 7,934 of cells; 3 h 48 min
 
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 

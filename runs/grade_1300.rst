@@ -406,3 +406,45 @@ Clean run of release 2.0
    check-leakage: PASS, standard-cell leakage 0.3698 mW at SS (ceiling 0.619 mW), block 0.557 mW at TT with the SRAMs' estimate
 
 The lock was compared (3 items) and ``rebuilt`` found the committed views equal to the ones that the run built. The run's netlist, placement and clock tree are byte-equal to the working build's (``1_synth.v``, ``5_cts.odb``, and the timing-closed ``6_final.v``), but its detailed route is not: the router's log first differs in its first iteration (5,634 violations at 80% against 5,630), and ``compare_db.py`` between the two routed databases finds 281 nets with other wires. So the parasitics, and with them the swap, differ a little: the func session swapped 33,663 cells against 33,673. The figures differ in the fourth digit (setup +5.037 against +5.038 ps, 60.511 against 60.510 mW, 414,369 against 414,364 um of wire); ``runs/signoff.csv`` keeps the working build's rows, which are within the 2% that ``record`` allows of these.
+
+Clean run of all four releases
+------------------------------
+
+``git archive`` wrote commit ff45727 into an empty folder, with no history and no build folder, and beside it a copy of the lock alone (the locked files and their checksum list). ``make -j2 signoff SIGNOFF_FLAGS=--record`` ran there on 2026-12-24 from 15:06 to 18:54 UTC, 3 h 48 min. It built release 1.0 from synthesis to GDS and views, the patched copy and release 1.1 to GDS and views, release 1.2 by swap, repair, finish and views, and release 2.0 from release 1.1's copy through synthesis, placement, tree, route, timing ECO, swap, GDS and views; then it signed off release 1.1, release 1.2, release 2.0 and release 1.0, each followed by its own checks::
+
+   SIGNOFF PASS osoyoos_me_clamp: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS osoyoos_me_leakage: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS osoyoos_me_1300: 30 passed; not applicable: frozen, antenna, levels, record
+   figures: ... power_mw=60.51 period_ns=0.7692 setup_slack_ns=0.005038 hold_slack_ns=0.003189 ...
+   check-stages: PASS, spread 50.3 ps between stage 3 (1087.7 ps) and stage 9 (1037.3 ps), limit 153.8 ps (20% of 769.2 ps)
+   check-leakage: PASS, standard-cell leakage 0.3696 mW at SS (ceiling 0.619 mW), block 0.557 mW at TT with the SRAMs' estimate
+   SIGNOFF PASS osoyoos_me: 30 passed; not applicable: frozen, antenna, levels, record
+
+Each configuration's lock check passed (2, 2, 3 and 2 items) and ``rebuilt`` found every committed view of each release equal to the one just built. ``check-reset``, ``check-scan``, ``check-util``, ``check-fanout`` and ``check-stages`` passed on all four databases, ``check-patch`` on release 1.1's and ``check-leakage`` on those of releases 1.2 and 2.0. ``--record`` rewrote each configuration's rows of ``runs/signoff.csv``, and the file came out byte-equal to the committed one, so every release's figures here equal its record: release 1.0 setup +5.495 ps, hold +5.128 ps, 56.761 mW; release 1.1 +5.564, +5.148, 56.781 mW; release 1.2 +6.026, +5.239, 55.875 mW; release 2.0 +5.038, +3.189, 60.51 mW.
+
+Stage times, from the run's log (``/usr/bin/time``, 8 threads for place, tree, route and ECO, 4 for views)::
+
+   6_route (release 1.0):        2577.44 s, peak 23761220 kB
+   6_eco (release 1.0):          1408.56 s, peak 24833168 kB
+   6_route (release 1.1):        1208.32 s, peak 22849804 kB
+   6_eco (release 1.1):            52.01 s, peak 1781736 kB (no violation, no route)
+   6_swap_func (release 1.2):    1280.59 s, peak 2422040 kB
+   grade 6_route:                2568.79 s, peak 23762208 kB
+   grade 6_eco:                  1585.39 s, peak 25182168 kB
+   grade 10_signoff:              434.33 s, peak 9008536 kB
+   make -j2 signoff:            13699.68 s, peak 25182168 kB (largest single process)
+
+The grade's chain ran beside the 1.x chain. Within ``make signoff`` its route waits for release 1.1's timing ECO, so that no two detailed routes or timing ECOs overlap: ``flow/eco.tcl`` stops when less than 24 GB is free as its detailed route starts. A sampler of ``MemAvailable`` every 30 s read 44 GB free while one route ran beside the other chain's light stages, and its lowest, 5 GB free (about 42 GB in use of 47), at 17:45 to 17:49, when the grade's ECO (25.2 GB) ran beside release 1.2's sign-off (9.0 GB and its worker processes). Release 1.0's sign-off comes last, since its recipe is that of the ``signoff`` target itself.
+
+Two defects of the make file showed in the first attempt of this run from the same kind of export (commit c6dcbc5), both from recipes that write a file beside their declared target: release 1.1's patch reads ``build/flow/4_place.chains``, which release 1.0's placement writes but ``flow/physical.mk`` does not name, and release 1.2's repair hash reads the swap's ``timing/start_*.tsv``. A serial ``make signoff`` reaches them only after the recipe that writes them; ``make -j2`` reached the first before placement and stopped with 'No rule to make target'. Commit ff45727 adds a rule for each to the project's make file (the placement and swap make files are locked), and moves the grade's wait from release 1.1's route to release 1.1's timing ECO, whose detailed route, had it been needed, would have met the grade's route. ``make -n -k signoff`` on an empty build then showed no missing rule.
+
+Repeatability. The run's routed databases of release 1.0 and of release 2.0 equal the working build's in every instance, master, location and wire; the grade's ``6_eco.odb`` and its final ``recovery/6_final.odb`` are byte-equal to the working build's, as are the netlists of every release, the grade's swap lists and release 1.2's. The grade's clean run of ef2fe2b (above) is thus the only route of the six compared (releases 1.0 and 2.0, each in the working build and two clean runs) that gave other wires, in 281 nets. The global-route databases, which the detailed router reads, differ in bytes between all three grade runs, but the working build's, read against each clean run's by a scratch script on OpenDB, differs in no instance, master, location, instance or net order, connection, route guide or preferred pin access point. The cause of the one differing route is not found; the router's logs first differ in its first iteration.
+
+``signoff run signoff/osoyoos_me_1300.toml --release`` then ran in the same folder with its own ``--out``, beside release 1.0's sign-off.
+It took 17 minutes, planted each of the seven faults of ``signoff/osoyoos_me_1300.faults.toml`` in a copy of the project and its build, and compared the record that the clean run had written::
+
+   PASS  faults       7 of 7 items passed, 383 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS osoyoos_me_1300: 31 passed; not applicable: frozen, antenna, levels
+
+The release bars of releases 1.0, 1.1 and 1.2 were not run again on this export; their last ``--release`` runs are those on the clean run of 1a3624b (``leakage_recovery.rst``, Clean run), and this run's record of each equals theirs. The commits after ff45727 change no script, input or recipe that ``make signoff`` runs: they add this record, the run table's row and the README.

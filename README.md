@@ -6,7 +6,7 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`. Release 1.2 swaps 38,740 LVT cells to their RVT twins, and `runs/flavors.png` shows the cells that kept a faster flavor (LVT orange, LVT clock tree yellow, SLVT magenta), where the critical logic lies. `runs/grade_1300.png` is release 2.0 in the same colours.
 
-**Status: releases 1.0, 1.1, 1.2 and 2.0 signed off; the hand-off to the texture unit is release 1.2 at 1.188 GHz and release 2.0 at 1.3 GHz.** Release 2.0 is a speed grade for the GPU's faster bin: release 1.1's function built from synthesis at a 769.2 ps core clock in `grade_1300/`, in the outline, SRAM places, pin table and pin order of release 1.2, with its leakage recovered by release 1.2's swap (`runs/grade_1300.rst`). Its SIGNOFF PASS comes from the working build of commit ef2fe2b, and its own clean run from an export of that commit passed too (`runs/grade_1300.rst`, Clean run of release 2.0); the run of all four releases from one export follows. Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. One `make signoff` from an export of commit 1a3624b without its history, with the locked limits beside it, built and signed off releases 1.0, 1.1 and 1.2 (`runs/leakage_recovery.rst`, Clean run), as one of commit 19e4c6e had done for releases 1.0 and 1.1 (`runs/eco_layout.rst`); release 2.0 has not yet been part of such a run of all four.
+**Status: releases 1.0, 1.1, 1.2 and 2.0 signed off; the hand-off to the texture unit is release 1.2 at 1.188 GHz and release 2.0 at 1.3 GHz.** Release 2.0 is a speed grade for the GPU's faster bin: release 1.1's function built from synthesis at a 769.2 ps core clock in `grade_1300/`, in the outline, SRAM places, pin table and pin order of release 1.2, with its leakage recovered by release 1.2's swap (`runs/grade_1300.rst`). One `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of commit ff45727 without its history, with the locked limits beside it, built and signed off releases 1.0, 1.1, 1.2 and 2.0 in 3 h 48 min, each with SIGNOFF PASS, its lock compared, its views rebuilt equal and its own checks passing, and wrote a record byte-equal to the committed `runs/signoff.csv` (`runs/grade_1300.rst`, Clean run of all four releases). Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. Earlier clean runs of commits 1a3624b (releases 1.0 to 1.2, `runs/leakage_recovery.rst`, Clean run) and 19e4c6e (releases 1.0 and 1.1, `runs/eco_layout.rst`) had built and signed off those releases before.
 
 ## Targets
 
@@ -58,7 +58,7 @@ Release 1.2, from the clean `make signoff SIGNOFF_FLAGS=--record` of commit 1a36
 | hand-off views | committed views equal the built ones | `eco/leakage_recovery/views/`; LEF and pin table byte-equal to release 1.1's, SDC references moved by at most 0.05 ps | `signoff run`, rebuilt; `make check-views`; `make leakage-compare-views` | closed |
 | masters only | every place and wire of release 1.1, masters as the swap list says | equal, 38,740 masters changed | `make leakage-compare-db` | closed |
 
-Release 2.0, the 1.3 GHz grade, from `make signoff-grade SIGNOFF_FLAGS=--record` on the working build of commit ef2fe2b on 2026-12-24 (`runs/grade_1300.rst`); the SRAM, power and IR figures are estimates as above:
+Release 2.0, the 1.3 GHz grade, from `make signoff-grade SIGNOFF_FLAGS=--record` on the working build of commit ef2fe2b on 2026-12-24 (`runs/grade_1300.rst`); the clean `make -j2 signoff` of commit ff45727 gave the same sign-off figures and own-check results, from byte-equal timing-closed and final databases. The SRAM, power and IR figures are estimates as above:
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
@@ -79,15 +79,16 @@ Release 2.0, the 1.3 GHz grade, from `make signoff-grade SIGNOFF_FLAGS=--record`
 | DRC, LVS, equivalence, routing | clean, M1 to M7 | all pass | `signoff run` | closed |
 | coverage, mutants | 90%; 85% and 70% | 100% and 100%; 29 of 30, 20 of 20 | `signoff run` | closed |
 | hand-off views | committed equal built | `grade_1300/views/` | `signoff run`, rebuilt | closed |
-| clean run | `make signoff` from an export builds and signs off 1.0, 1.1, 1.2 and 2.0 | the grade's own `make signoff-grade` from an export of ef2fe2b: SIGNOFF PASS, lock compared, views rebuilt equal, every own check passing (2 h 5 min, 25.2 GB); the run of all four from one export is not done | `runs/grade_1300.rst` | open |
+| clean run | `make signoff` from an export builds and signs off 1.0, 1.1, 1.2 and 2.0 | `make -j2 signoff` from an export of ff45727: all four SIGNOFF PASS, locks compared, views rebuilt equal, every own check passing, record equal; 3 h 48 min, largest process 25.2 GB, lowest free memory 5 GB of 47 | `runs/grade_1300.rst`, Clean run of all four releases | closed |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the leakage recovery of release 1.2 on the routed release 1.1 (`eco/leakage_recovery/`) with its repair sessions and its own sign-off, the hand-off views of every release and their integrator read, the integration notes, the clean run that builds and signs off releases 1.0, 1.1 and 1.2, and the 1.3 GHz grade, release 2.0 (`grade_1300/`), from the measurements and plan to its sign-off on the working build, its views and its own checks.
+Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the leakage recovery of release 1.2 on the routed release 1.1 (`eco/leakage_recovery/`) with its repair sessions and its own sign-off, the hand-off views of every release and their integrator read, the integration notes, the 1.3 GHz grade, release 2.0 (`grade_1300/`), from the measurements and plan to its sign-off, views and own checks, and the clean run that builds and signs off releases 1.0, 1.1, 1.2 and 2.0 from one export.
 
 Open:
 
-- Release 2.0's clean run: `make signoff-grade SIGNOFF_FLAGS=--record` from a `git archive` export of commit ef2fe2b, with the lock beside it, gave SIGNOFF PASS with every own check passing, 2 h 5 min and 25.2 GB peak. The run of `make -j2 signoff` that builds and signs off all four releases from one export has not been made. Release 2.0's figures here and in `runs/signoff.csv` are the working build's. The detailed route is not repeatable at 8 threads for this design: the clean run's routed database has other wires on 281 nets than the working build's, from the router's first iteration, though netlist, placement and clock tree are byte-equal; its figures differ in the fourth digit and its views passed `rebuilt` against the committed ones.
+- The detailed route at 8 threads repeated in five of the six routes compared (releases 1.0 and 2.0, each in the working build and two clean runs), but not in release 2.0's own clean run of commit ef2fe2b: that run's routed database has other wires on 281 nets than the working build's, from the router's first iteration, though netlist, placement, clock tree and the global-route database's instances, connections, guides and pin access points are equal. Its figures differed in the fourth digit and its views passed `rebuilt`. The cause is not found (`runs/grade_1300.rst`, Clean run of all four releases).
+- Memory in `make -j2 signoff` is tight: with the grade's ECO (25.2 GB) beside release 1.2's sign-off, 5 GB of 47 stayed free. The grade's route waits for release 1.1's timing ECO so that no two detailed routes overlap, and `flow/eco.tcl` stops rather than start its detailed route with less than 24 GB free; run nothing large beside it.
 - Release 2.0's leakage recovery reads release 1.2's swap script through `grade_1300/recovery/swap.tcl`, which sets the script's tolerance on endpoints that start under the guard band from 0 to 0.001 ps by a trace on its variable: with none, an endpoint that lost 0.000014 ps with no swapped cell in its reach stopped the swap. Release 1.2's own run is unchanged.
 - Release 2.0's SDC (`grade_1300/constraints/`) repeats release 1.0's three constraint files with the period and the crossings' bound changed, since those files are locked as released and set both values themselves. `grade_1300/grade.mk` repeats the shape of the stage recipes of `flow/physical.mk` and `flow/backend.mk` and the views recipe of the earlier releases, for the same reason.
 - A mutant survives in release 1.0's `rtl/me_sequencer.sv` line 128, and at line 128 of the patched copy in release 1.1 (bit 3 of a position compared with 224). No reachable input shows it, so it is listed rather than tested (`runs/signoff_run3.rst`).
@@ -109,12 +110,12 @@ RTL freeze: the RTL was frozen at commit 1aae354 and changed once, at commit 490
 
 | release | built by | sign-off configuration | hand-off views | clean run | result |
 |---|---|---|---|---|---|
-| 2.0 (1.3 GHz grade, hand-off for the faster bin) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | `make signoff-grade` from an export of ef2fe2b, 2026-12-24: SIGNOFF PASS, 30 passed, own checks passing | working build of ef2fe2b: SIGNOFF PASS, 30 passed, lock compared, every own check passing; `--release`: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
-| 1.2 (hand-off at 1.188 GHz) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | `make signoff SIGNOFF_FLAGS=--record` from an export of 1a3624b without history, 2026-12-24 (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 1 listed endpoint; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
-| 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | the clean run of 1a3624b, 2026-12-24, as that of 19e4c6e before it (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's in the run of 19e4c6e (not compared in the run of 1a3624b); `--release` on the run of 1a3624b: SIGNOFF PASS, 32 passed, record compared, 8 of 8 faults caught |
+| 2.0 (1.3 GHz grade, hand-off for the faster bin) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of ff45727 without history, 2026-12-24 (`runs/grade_1300.rst`, Clean run of all four releases): SIGNOFF PASS, 30 passed, record equal; before it the grade's own `make signoff-grade` from an export of ef2fe2b | SIGNOFF PASS, 30 passed, lock compared, every own check passing, in the working build of ef2fe2b and the clean run of ff45727; `--release` on the clean run of ff45727: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
+| 1.2 (hand-off at 1.188 GHz) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | the clean run of ff45727 (record equal), as that of 1a3624b before it (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 1 listed endpoint; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
+| 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | the clean run of ff45727 (record equal), as those of 1a3624b and 19e4c6e before it (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's in the run of 19e4c6e (not compared in the run of 1a3624b); `--release` on the run of 1a3624b: SIGNOFF PASS, 32 passed, record compared, 8 of 8 faults caught |
 | 1.0 | `make finish` from `rtl/` and `flow/` | `signoff/osoyoos_me.toml` | `views/` | the same run | SIGNOFF PASS, 30 passed, lock compared, every own check passing; figures equal to its record (`runs/release.rst`); `--release` on the clean run of 1a3624b: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
 
-No release needs the repository's history. `make signoff` builds release 1.0, its views, the patched copy and release 1.1 with its views, release 1.2 and its views, signs off release 1.1, then release 1.2, then release 1.0, and runs the own checks on each database. A failure in release 1.1's sign-off stops the run before release 1.0's; `make signoff -o signoff-clamp` judges release 1.0 alone. Release 1.1's database equals, instance for instance and wire for wire, the one signed off earlier at commit ab1a4ac (`runs/eco_clamp.rst`), and its views equal those committed then.
+No release needs the repository's history. `make signoff` builds release 1.0, its views, the patched copy and release 1.1 with its views, release 1.2 and its views, and release 2.0 with its views, signs off release 1.1, then release 1.2, then release 2.0, then release 1.0, and runs the own checks on each database. `make -j2 signoff` runs release 2.0's chain beside the 1.x chain, with its route held until release 1.1's timing ECO, so that no two detailed routes share the machine's 48 GB (3 h 48 min in the run of ff45727). A failure in release 1.1's sign-off stops the run before release 1.0's; `make signoff -o signoff-clamp` judges release 1.0 alone. Release 1.1's database equals, instance for instance and wire for wire, the one signed off earlier at commit ab1a4ac (`runs/eco_clamp.rst`), and its views equal those committed then.
 
 ## Use
 
@@ -124,7 +125,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, release 2.0's `signoff run signoff/osoyoos_me_1300.toml --only lock,design,bench` (`make grade-function`, the bench at 769.2 ps) and the self-test of its view comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 15 minutes on a clean clone of commit 5e0d25e, beside a running build and sign-off. `bash .ci/run` installs what is missing and calls it.
+which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, release 2.0's `signoff run signoff/osoyoos_me_1300.toml --only lock,design,bench` (`make grade-function`, the bench at 769.2 ps) and the self-test of its view comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 13 minutes on a clean clone of commit ff45727, beside the clean run of all four releases. `bash .ci/run` installs what is missing and calls it.
 
 Release 1.0 in `build/flow`: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make eco`, `make gds`, `make views`, `make views-commit` (copies the small views to `views/`), `make layout-png` and `make runs/layout.png`.
 
@@ -134,7 +135,7 @@ Release 1.2 in `build/leakage_recovery`: `make leakage-swap` (the swap, after ti
 
 Release 2.0 in `build/grade_1300`: `make grade-source` (release 1.1's copy), `grade-synth`, `grade-floorplan`, `grade-place`, `grade-repair`, `grade-report` (placed timing), `grade-cts`, `grade-route`, `grade-eco`, `grade-finish`, `grade-recovery` (release 1.2's swap and repair on the grade), `grade-out` (the final database in `build/grade_1300/recovery`), `grade-views`, `grade-views-commit` (to `grade_1300/views/`), `grade-compare-views` (against release 1.2's views, with a `-selftest`), `grade-measure` (release 1.2 timed at 769.2 ps and what SLVT buys), `grade-picture` (`runs/grade_1300.png`), `grade-check-reset`, `-scan`, `-util`, `-fanout`, `-stages` and `-leakage` (the own checks on the grade's database, period and aim; `grade-checks` runs all), `grade-function` (what CI runs) and `signoff-grade`.
 
-Sign-off: `make signoff` (every release from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j2 signoff` runs release 2.0's chain beside the 1.x chain, with the grade's route held until release 1.1's route is done so that no two stages of about 24 GB overlap). The release bars are `signoff run signoff/osoyoos_me.toml --release`, `signoff run signoff/osoyoos_me_clamp.toml --release` `signoff run signoff/osoyoos_me_leakage.toml --release` and `signoff run signoff/osoyoos_me_1300.toml --release`.
+Sign-off: `make signoff` (every release from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j2 signoff` runs release 2.0's chain beside the 1.x chain, with the grade's route held until release 1.1's timing ECO is done so that no two stages of about 24 GB overlap; 3 h 48 min from an export of ff45727). The release bars are `signoff run signoff/osoyoos_me.toml --release`, `signoff run signoff/osoyoos_me_clamp.toml --release` `signoff run signoff/osoyoos_me_leakage.toml --release` and `signoff run signoff/osoyoos_me_1300.toml --release`.
 
 Checks: `make check-views` and `check-views-selftest` read the committed views as the integrator does, and the project's own checks are `make check-reset check-scan check-util check-patch check-fanout check-stages check-leakage`. `CHECK_ODB=` names the database, `CHECK_CHAINS=` its chain record (placement's by default) and `CHECK_COPY=` a project copy whose RTL check-reset reads. Each but check-patch has a `-selftest` that must fail on a bad input, and check-patch's bad input is a planted fault. `check-leakage-selftest` runs on release 1.1's routed database, so CI runs `check-leakage-placed-selftest` on the placed database instead. Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
 
