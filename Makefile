@@ -60,6 +60,7 @@ synth-units: $(BUILD_DIR)/1_synth_units.stat
 -include eco/clamp_flags/eco.mk
 -include eco/leakage_recovery/leakage.mk
 -include grade_1300/grade.mk
+-include eco/register_port/register_port.mk
 
 place: $(BUILD_DIR)/4_place.odb
 
@@ -100,6 +101,7 @@ ci:
 	$(call timed,compare-lib-selftest)
 	$(call timed,grade-function)
 	$(call timed,grade-compare-views-selftest)
+	$(call timed,port-function)
 	$(call timed,place)
 	$(call timed,early)
 	$(call timed,checks-selftest)
@@ -108,4 +110,4 @@ ci:
 	$(call timed,check-floorplan-selftest)
 
 clean:
-	rm -rf $(BUILD_DIR) build/ci build/clamp_flags build/leakage_recovery
+	rm -rf $(BUILD_DIR) build/ci build/clamp_flags build/leakage_recovery build/grade_1300 build/register_port

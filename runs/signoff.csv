@@ -59,3 +59,18 @@ osoyoos_me_leakage,setup_slack_ns,0.006026
 osoyoos_me_leakage,synth_cells,45391
 osoyoos_me_leakage,timed_endpoints,34086
 osoyoos_me_leakage,wire_length_um,414033
+osoyoos_me_port,bench_cycles_per_block,70
+osoyoos_me_port,bench_step_gap,12
+osoyoos_me_port,cell_area_um2,7720.66
+osoyoos_me_port,core_area_um2,23082.7
+osoyoos_me_port,die_area_um2,23752.9
+osoyoos_me_port,excepted_endpoints,588
+osoyoos_me_port,exceptions,6
+osoyoos_me_port,hold_slack_ns,0.005225
+osoyoos_me_port,max_delays_ns,0.8417
+osoyoos_me_port,period_ns,0.8417
+osoyoos_me_port,power_mw,55.8751
+osoyoos_me_port,setup_slack_ns,0.005934
+osoyoos_me_port,synth_cells,45218
+osoyoos_me_port,timed_endpoints,34078
+osoyoos_me_port,wire_length_um,414084
