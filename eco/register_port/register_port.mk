@@ -95,8 +95,9 @@ $$(PORT_$(1)_DIR)/0_base.odb $$(PORT_$(1)_DIR)/0_base.chains $$(PORT_$(1)_DIR)/0
 		ECO_BASE_CHAINS=$$(PORT_$(1)_BASE).chains ECO_NEW_NETLIST=$$(PORT_$(1)_DIR)/new_netlist.json \
 		ECO_REMOVED='$(PORT_REMOVED)' $$(PORT_$(1)_PY) $(PORT)/prepare.py)
 
-# Patch, route and timing ECO by release 1.1's scripts
-$$(PORT_$(1)_DIR)/1_patch.hash: $(CLAMP)/patch.py $$(PORT_$(1)_TIMING) $$(SYNTH_LIBS) $$(SYNTH_DFF_LIB) \
+# Patch by release 1.1's script, new inputs moved to the nearest copy of their signal, and
+# the route and timing ECO by release 1.1's scripts
+$$(PORT_$(1)_DIR)/1_patch.hash: $(CLAMP)/patch.py $(PORT)/nearest.py $$(PORT_$(1)_TIMING) $$(SYNTH_LIBS) $$(SYNTH_DFF_LIB) \
 		$$(PORT_$(1)_DIR)/0_base.odb $$(PORT_$(1)_DIR)/0_base.chains $$(PORT_$(1)_DIR)/0_base.json FORCE
 	$$(call input_hash,$$(BACKEND_SETTINGS))
 
@@ -105,6 +106,7 @@ $$(PORT_$(1)_DIR)/1_patch.odb $$(PORT_$(1)_DIR)/1_patch.chains $$(PORT_$(1)_DIR)
 	$$(call port_step,$(1),1_patch,ECO_DIR=$$(PORT_$(1)_DIR) ECO_BASE_DB=$$(PORT_$(1)_DIR)/0_base.odb \
 		ECO_BASE_CHAINS=$$(PORT_$(1)_DIR)/0_base.chains ECO_BASE_NETLIST=$$(PORT_$(1)_DIR)/0_base.json \
 		ECO_NEW_NETLIST=$$(PORT_$(1)_DIR)/new_netlist.json $$(PORT_$(1)_PY) $(CLAMP)/patch.py)
+	$$(call port_step,$(1),1_nearest,ECO_DIR=$$(PORT_$(1)_DIR) $$(PORT_$(1)_PY) $(PORT)/nearest.py)
 
 $$(PORT_$(1)_DIR)/6_route.hash: $(CLAMP)/route.tcl $(CLAMP)/detail_route.tcl flow/corners.tcl \
 		$$(PORT_$(1)_DIR)/1_patch.odb FORCE
@@ -190,7 +192,7 @@ define port_step
 	@mkdir -p $(PORT_DIR)/$(1)
 	@/usr/bin/time -f '%e s, peak %M kB' -o $(PORT_DIR)/$(1)/$(2).time env $(3) > $(PORT_DIR)/$(1)/$(2).log 2>&1; \
 	status=$$?; \
-	grep -h '^\(prepare\|patch\|route\|eco\|finish\|stream\|views\):\|^  ' $(PORT_DIR)/$(1)/$(2).log; \
+	grep -h '^\(prepare\|patch\|nearest\|route\|eco\|finish\|stream\|views\):\|^  ' $(PORT_DIR)/$(1)/$(2).log; \
 	echo "port $(1) $(2): $$(tail -n 1 $(PORT_DIR)/$(1)/$(2).time), exit $$status"; \
 	if [ $$status -ne 0 ]; then tail -n 30 $(PORT_DIR)/$(1)/$(2).log; exit $$status; fi
 endef
@@ -207,3 +209,16 @@ port-function: $(PORT_DIR)/0_source.sums
 
 # Sign-off of both parts, after the releases that they start from
 signoff: signoff-port-1188 signoff-port-1300
+
+# Picture of release 1.3's patch over the routed block, for runs/
+$(PORT_DIR)/1188/patch.png $(PORT_DIR)/1188/patch.markers &: $(CLAMP)/patch_png.py $(PORT_1188_BASE).odb \
+		$(PORT_1188_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -no_init -no_splash -threads 4 -exit $(CLAMP)/patch_png.py \
+		$(PORT_1188_BASE).odb $(PORT_1188_DIR)/6_final.odb $(PORT_DIR)/1188/patch.png $(PORT_DIR)/1188/patch.markers
+
+runs/register_port.png: $(PORT_DIR)/1188/patch.png
+	convert $< -fill none -stroke yellow -strokewidth 4 -draw "$$(cat $(PORT_DIR)/1188/patch.markers)" \
+		-resize 640x -colors 64 $@
+
+.PHONY: port-picture
+port-picture: runs/register_port.png
