@@ -148,8 +148,8 @@ Resets
      - clears
      - keeps working
    * - ``rst_n``
-     - both window buffers, the reference buffer, the instruction and result queues, both search slots, the window count and the counters, so anything in flight is lost, and ``STATUS.core_reset_seen`` is set
-     - the register port, with ``CONTROL.enable`` kept and reads returning the last snapshot
+     - both window buffers, the reference buffer, the instruction and result queues, both search slots, the window count and the counters, so anything in flight is lost, and ``STATUS.core_reset_seen`` is set by the first snapshot after the reset
+     - the register port, with ``CONTROL.enable`` kept and reads returning the last snapshot taken before the reset
    * - ``cfg_rst_n``
      - ``CONTROL.enable``, so ``instr_ready`` falls, and ``STATUS.core_reset_seen``, with counters and buffer states reading 0 until the first snapshot after the reset
      - every instruction already taken, which runs to completion and delivers its result, and the fill and result ports

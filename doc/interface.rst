@@ -137,16 +137,16 @@ North pins run west to east in the texture cache's order: ``fill_valid``, ``fill
 Handshakes
 ----------
 
-The three north interfaces are valid/ready. A transfer happens at a rising edge of ``clk`` where both valid and ready are high. Valid must not depend on ready. Every north output comes straight from a register and every north input goes straight into one, so ready can be low for a cycle after a transfer even when the block has room, and the source may offer the next item in the cycle after a transfer. Data must be held while valid is high and ready is low.
+The three north interfaces are valid/ready. A transfer happens at a rising edge of ``clk`` where both valid and ready are high. Valid must not depend on ready. Every north output comes straight from a register and every north input goes straight into one, so ready can be low for a cycle after a transfer even when the block has room, and the source may offer the next item in the cycle after a transfer. Once valid is high it stays high, with its data unchanged, until the transfer, except across a core reset.
 
 Fill
 ----
 
 A beat with ``fill_ref`` = 0 is the next half row of the window being loaded. Beat 2r holds pixels 0 to 31 of row r, beat 2r+1 holds pixels 32 to 63, and pixel x is byte (x mod 32) of its beat, that is ``fill_data[8*(x mod 32)+7 : 8*(x mod 32)]``. A window is exactly 128 beats, rows 0 to 63 in order.
 
-The block counts windows from reset. Window n goes into buffer n mod 2, and its first beat waits until that buffer is empty. A buffer is empty after reset and again once the last block of the window that it holds has finished reading it.
+The block counts windows from reset. Window n goes into buffer n mod 2, and its first beat waits until that buffer is empty. The port's registers can hold two beats that cannot move on yet, and ``fill_ready`` stays low while they wait. The first two beats of window n+2, for example, are taken before ``fill_ready`` falls. A buffer is empty after reset and again once the last block of the window that it holds has finished reading it.
 
-A beat with ``fill_ref`` = 1 is half of a reference block. The first beat of a block holds rows 0 to 3 and the second rows 4 to 7, and pixel (x, y) of the block is byte 8(y mod 4) + x of its beat. The reference buffer holds three blocks in load order. A block's first beat waits until an entry is free. An entry is freed when the search of the block that used it has finished reading it.
+A beat with ``fill_ref`` = 1 is half of a reference block. The first beat of a block holds rows 0 to 3 and the second rows 4 to 7, and pixel (x, y) of the block is byte 8(y mod 4) + x of its beat. The reference buffer holds three blocks in load order. A block's first beat waits until an entry is free, and both beats of a fourth block are taken before ``fill_ready`` falls. An entry is freed when the search of the block that used it has finished reading it.
 
 Window beats and reference beats share the bus, which is in order: a beat that cannot be taken holds back every beat behind it. The texture cache must therefore keep two rules.
 
@@ -227,7 +227,7 @@ Results leave in instruction order. The vector and SAD are exactly those of the 
 
 Release 1.1 adds the clamp flags, and release 1.0 returns 0 in their bits. The clamp flags tell the frame interpolator that consumes the vectors whether a vector refines its predictor. On each axis the first search step is centered on the block's position plus the integer predictor, b + pred in pixels, clamped to [8, 48] (see the search table in :doc:`plan`). The flag is 1 when b + pred lies outside [8, 48], so that the clamp moved the first center, and 0 otherwise. Such a vector is not a refinement of the predictor, and the interpolator treats it differently. For example, block 0 (b = 16) with pred_x = -8 gives b + pred = 8 and ``clamped_x`` = 0, while pred_x = -9 gives 7 and ``clamped_x`` = 1. Block 3 (b = 40) with pred_x = 8 gives 48 and 0, and pred_x = 9 gives 49 and 1. The flags depend on the instruction alone, never on the window or the search.
 
-The time from a search's start to its result depends only on the traffic, never on the data. With the natural fill order, no result stall and the enable set, the block sustains at most 72 cycles per block. The longest turnaround between a search step's last window-row read and the first read of its next step is 15 cycles at most, and ``STEP_GAP`` reports the longest one seen.
+The time from a search's start to its result depends only on the traffic, never on the data. With sixteen instructions a window, the natural fill order, no result stall and the enable set, the block sustains at most 72 cycles per block at 3 or 5 candidate rows (``CAND_ROWS``). The longest turnaround between a search step's last window-row read and the first read of its next step is 15 cycles at most, and ``STEP_GAP`` reports the longest one seen.
 
 Register port
 -------------
@@ -251,22 +251,22 @@ Register port
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``enable``, bit 1 ``clear`` (write 1 to clear every counter, reads 0)
+     - bit 0 ``enable``, bit 1 ``clear`` (write 1 to clear every counter and ``STEP_GAP``, reads 0)
    * - 0x08
      - ``STATUS``
      - R, W1C
      - see text
-     - bits [1:0] buffer 0 state, bits [3:2] buffer 1 state (0 empty, 1 filling, 2 full), bit 4 ``core_reset_seen`` (write 1 to clear)
+     - bits [1:0] buffer 0 state, bits [3:2] buffer 1 state (0 empty, 1 filling from the write of the window's first beat into the buffer, 2 full), bit 4 ``core_reset_seen`` (write 1 to clear)
    * - 0x10
      - ``BLOCKS``
      - R
      - 0
-     - searches finished
+     - searches finished, counted when the search ends, before its result is delivered
    * - 0x14
      - ``BUSY``
      - R
      - 0
-     - ``clk`` cycles with at least one search slot occupied
+     - ``clk`` cycles with at least one search under way, from its start until its result enters the result queue
    * - 0x18
      - ``BEATS``
      - R
@@ -283,20 +283,26 @@ Register port
      - 0
      - longest step turnaround seen, in ``clk`` cycles
 
-The counters are 32 bits and wrap. They live in the ``clk`` domain, and the register port reads a snapshot of them, and of the buffer states, that a handshake renews by itself every few cycles of the slower clock. A value read is therefore at most 16 ``cfg_clk`` cycles old. To read a final figure, wait for the traffic to stop and then for 32 ``cfg_clk`` cycles. ``CONTROL.clear`` reaches the counters within 8 ``cfg_clk`` cycles.
+Bits that the table does not name read 0 and ignore writes.
+
+The counters are 32 bits and wrap. They live in the ``clk`` domain, and the register port reads a snapshot of them, and of the buffer states, that a handshake renews by itself every few cycles of the slower clock. A value read is therefore at most 16 ``cfg_clk`` cycles old, except that a read during a core reset, or before the first snapshot after it, returns the last snapshot taken before the reset. That snapshot can be older when core resets follow each other closely, because a handshake takes about six ``cfg_clk`` cycles and none completes between core resets closer than that. To read a final figure, wait for the traffic to stop and then for 32 ``cfg_clk`` cycles. ``CONTROL.clear`` reaches the counters within 8 ``cfg_clk`` cycles.
 
 A step turnaround is counted from the cycle in which a search step issues its last window-row read to the cycle in which the same search issues the first read of its next step, so a search that waits for nothing but its own pipeline has a turnaround of 12.
 
 Resets
 ------
 
-Each reset pin passes a two-flop synchronizer in its own domain, and one more flop then resets the logic synchronously. Count the rising edges of the domain's clock from a change of the pin, edge 1 being the first after it, and keep the pin away from the edges. After the pin falls, the port handshake registers of the domain (``fill_ready``, ``instr_ready`` and ``result_valid`` for ``rst_n``, ``csr_ack`` for ``cfg_rst_n``) are low from edge 3, because they are cleared from the synchronizer's last stage, and the rest of the logic is reset at edge 4 and every edge after it while the pin is low. A transfer can therefore still happen at edge 3, and the reset at edge 4 then discards it. After the pin rises, the logic is out of reset from edge 4, and a transfer offered before edge 4 can be taken at edge 4. No transfer happens at any edge in between. A register request is performed only at the edge that also raises ``csr_ack``, so a request that meets a register-port reset is performed once, after it.
+Each reset pin passes a two-flop synchronizer in its own domain, and one more flop then resets the logic synchronously. Count the rising edges of the domain's clock from a change of the pin, edge 1 being the first after it, and keep the pin away from the edges. After the pin falls, the port handshake registers of the domain (``fill_ready``, ``instr_ready`` and ``result_valid`` for ``rst_n``, ``csr_ack`` for ``cfg_rst_n``) are low from edge 3, because they are cleared from the synchronizer's last stage, and the rest of the logic is reset at edge 4 and every edge after it while the pin is low. A transfer can therefore still happen at edge 3, and the reset at edge 4 then discards it. After the pin rises, the logic is out of reset from edge 4, and a transfer offered before edge 4 is taken at edge 4 where the port has room (an instruction only with the enable set). No transfer happens at any edge in between. A register request is performed only at the edge that also raises ``csr_ack``, so a request that meets a register-port reset is performed once, after it.
 
-A core reset (``rst_n``) alone empties both window buffers, the reference buffer, the instruction and result queues and both search slots, restarts the window count at 0, and clears the counters. Anything in flight is lost. The register port keeps working. Reads during the reset return the last snapshot taken before it, and ``STATUS.core_reset_seen`` is set. ``CONTROL.enable`` keeps its value.
+A core reset (``rst_n``) alone empties both window buffers, the reference buffer, the instruction and result queues and both search slots, restarts the window count at 0, and clears the counters. Anything in flight is lost. ``CONTROL.enable`` keeps its value.
+
+The register port keeps working during a core reset, and no snapshot is taken until the reset ends. The first snapshot after it arrives within 16 ``cfg_clk`` cycles after the reset ends and sets ``STATUS.core_reset_seen``, once for each core reset. Resets too close together for a snapshot between them count as one. A write of 1 to the bit while the core is held in reset clears an earlier setting, and the first snapshot after the reset sets it again. Once the bit has been read as 1 and cleared, it reads 0 until the next core reset.
 
 After a core reset the block takes the next window beat as beat 0 of window 0, the next reference beat as the first half of reference block 0 and the next instruction as instruction 0. A beat carries no position, so the block cannot tell a resumed stream from a new one. The fill and instruction sources must therefore be reset with the block: each drops any transfer it holds and starts again with the first beat of a new window and the first instruction for it. A source that keeps a beat valid across the reset shifts that window and every later one, and the results are wrong with no error shown. Results that were in flight are lost, so the result consumer must drop what it still expects.
 
-A register-port reset (``cfg_rst_n``) alone clears ``CONTROL.enable``, so ``instr_ready`` falls and no new instruction is taken. Every instruction already taken runs to completion and its result is delivered, and the fill and result ports keep working. ``STATUS.core_reset_seen`` is cleared, and the counters and buffer states read 0 until the first snapshot after the reset arrives. That takes at least three and at most 16 ``cfg_clk`` cycles after the reset ends, so a read in the first cycle after the reset ends returns 0. Since power-up is a core reset too, ``STATUS.core_reset_seen`` reads 1 once the first snapshot has arrived after power-up.
+A register-port reset (``cfg_rst_n``) alone clears ``CONTROL.enable``, so ``instr_ready`` falls and no new instruction is taken. Every instruction already taken runs to completion and its result is delivered, and the fill and result ports keep working. ``STATUS.core_reset_seen`` is cleared, and the counters and buffer states read 0 until the first snapshot after the reset arrives. That takes at least three and at most 16 ``cfg_clk`` cycles after the reset ends, or after the end of a core reset that lasts longer, so reads performed at ``cfg_clk`` edges 4 to 6 after the pin rises return 0. A core reset whose first snapshot arrives after the register-port reset ends sets the bit again.
+
+At power-up both resets are asserted, and either may be released first. Power-up is a core reset too, so ``STATUS.core_reset_seen`` reads 1 once the first snapshot has arrived after both resets have ended. If the register port is released first, every counter, ``STEP_GAP`` and both buffer states read 0, and ``STATUS.core_reset_seen`` reads 0, for as long as ``rst_n`` stays low.
 
 Scan
 ----

@@ -191,7 +191,7 @@ The aligner rotates the 64-pixel row, and row addresses wrap at 64, so a center 
 Sizing
 ------
 
-CAND_ROWS, the candidate rows per window pass, moves size most. The plan is 5 (25 lanes), and 3 to 5 are accepted. At 5 a block takes at most 72 cycles. Below 5 the integer steps take two passes, a block reads 67 rows, and the target is 90 cycles. CAND_ROWS is set at the first synthesis to come nearest 50,000 placed cells. The first synthesis gave 53,938 cells at 5 rows, 48,849 at 4 and 44,062 at 3, so with 8,000 to 10,000 cells of implementation on top we chose 3 (``runs/cand_rows.rst``). At 3 rows a block reads 67 rows and the sustained rate is 70 cycles a block.
+CAND_ROWS, the candidate rows per window pass, moves size most. The plan is 5 (25 lanes), and 3 to 5 are accepted. At 5 a block takes at most 72 cycles. Below 5 the integer steps take two passes, a block reads 67 rows, and the requirement's bound is 90 cycles a block. CAND_ROWS is set at the first synthesis to come nearest 50,000 placed cells. The first synthesis gave 53,938 cells at 5 rows, 48,849 at 4 and 44,062 at 3, so with 8,000 to 10,000 cells of implementation on top we chose 3 (``runs/cand_rows.rst``). At 3 rows the sustained rate is 70 cycles a block, well inside that bound and inside 72 as well.
 
 .. list-table:: Cell estimate at CAND_ROWS = 5
    :header-rows: 1
@@ -421,3 +421,33 @@ Release 2.0 is a speed grade of the sampler for the GPU's faster bin: release 1.
 **RTL.** No path needs retiming: at placement the merge keeps 61 ps and the sequencer's address 224 ps, and the other stages close by synthesis and repair. The pipeline, the units and the cycle counts are release 1.1's, so the grade has no RTL patch, its source is release 1.1's patched copy, and the cycle model and bench stand unchanged. With no change to the pipeline or a unit, no design review of the plan is needed.
 
 **Build and sign-off.** ``grade_1300/grade.mk`` runs the release's flow scripts unchanged in ``build/grade_1300``, through their settings: the build folder, the ABC script and target and the grade's SDC. The floorplan script fixes the outline and places the SRAMs and pins as for every release, so the pin table comes out byte-equal to release 1.2's, and ``make grade-compare-views`` checks that, the LEF's pins and the port budgets against release 1.2's views. ``signoff/osoyoos_me_1300.toml`` includes the locked ``osoyoos_me_1300.limits.toml``, the grade's power feed points and its own faults, and its design file ``grade_1300/design.json`` names the grade's copy of the RTL and bench with clk at 0.7692 ns, so that the bench runs at the grade's period.
+
+Register-port change
+--------------------
+
+Releases 1.3 and 2.1 are releases 1.2 and 2.0 with the register port's snapshot path changed in two places, so that ``STATUS.core_reset_seen`` is set exactly once for each core reset and no read returns a value that the core never held. Both parts are placed in the texture unit, so the change is a functional ECO on each routed database, with its RTL and test changes as patches in ``eco/register_port/`` on release 1.1's copy. Everything that builds releases 1.0 to 2.0 stays as it was.
+
+A core reset reaches the register port only through the snapshot. ``me_counters`` sets its reset mark during the reset and clears it with the next capture, so exactly one snapshot carries the mark, and ``core_reset_seen`` is set only when that snapshot is copied. A capture is copied exactly once, because the answer rises only with a capture and the request falls only after the copy. During a core reset the answer may follow the request down but not up. Nothing is captured while the core is held, so nothing is copied either, and reads keep what they held before the reset: the last snapshot, or the zeros of the register port's own reset at power-up. The level synchronizer of the core reset in ``me_regs`` is removed, since its crossing could miss a reset of four ``clk`` cycles and set the bit a second time for one it caught.
+
+.. list-table:: Gate count of the RTL change
+   :header-rows: 1
+
+   * - part
+     - registers
+     - gates at most
+   * - next state of the snapshot answer, a function of the request, the answer and the core reset
+     - 0
+     - 6
+   * - next state of ``core_reset_seen`` without the synchronized level, from the copy, the mark, the ``STATUS`` write and the register-port reset
+     - 0
+     - 6
+   * - removed: the level synchronizer and a buffer on each of its inputs
+     - -2
+     - -2
+   * - removed: the two old next-state cones
+     - 0
+     - -12
+
+So at most 12 cells are added and 16 removed, and with at most four signal pins on each of those cells at most 112 nets change. The patch places only its new cells, with every base cell locked, and resizes nothing. These bounds are the goals of both parts' sign-off configurations, ``signoff/osoyoos_me_port.toml`` (release 1.3, with the limits of release 1.0) and ``signoff/osoyoos_me_port_1300.toml`` (release 2.1, with the grade's limits).
+
+``eco/register_port/prepare.py`` takes the two registers of the level synchronizer out of the release's final database, closes the scan chain over them and writes the base netlist from the database itself. Release 1.1's ``patch.py``, ``route.tcl`` and the flow's timing ECO, finish and view scripts then run unchanged on each part, with ``eco/register_port/nearest.py`` after the patch, which moves a new cell's input whose net has no other pin within 20 um to the nearest net of the same signal, in ``build/register_port/1188`` and ``build/register_port/1300``. The cfg_clk scan chain is two registers shorter and keeps its polarity.

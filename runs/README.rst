@@ -247,8 +247,39 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 53,101, 53,159, 53,159 and 54,143
      - 7,713, 7,721, 7,721 and 7,934 of cells; 3 h 48 min
 
+   * - release 2.1 (2.0 mended), first patch, reset input 85 um away (``register_port.rst``)
+     - 24b996b
+     - patch, route, timing ECO entry (stopped)
+     - -106.9
+     - -14,919
+     - +2.2 at FF
+     - 0
+     - 0
+     - 54,141
+     - 3 slew violations on ``_12245_``
+   * - release 1.3 (1.2 mended): patch, route, sign-off on the working build (``register_port.rst``)
+     - 24b996b
+     - patch, route, GDS, views, sign-off and own checks
+     - +5.9
+     - 0
+     - +5.2 at FF
+     - 0
+     - 0
+     - 53,156
+     - 7,721 of cells; 4 added, 7 removed
+   * - release 2.1 (2.0 mended): nearest-net move, route, sign-off on the working build (``register_port.rst``)
+     - f489144
+     - patch, route, GDS, views, sign-off and own checks
+     - +5.0
+     - 0
+     - +2.2 at FF
+     - 0
+     - 0
+     - 54,141
+     - 5 added, 7 removed
+
 The cycle model (``cycle_model.rst``) decided the arbiter and the loop length before the RTL.
 
 The RTL was frozen at commit 1aae354, after the first whole sign-off run showed no fault known to need an RTL change. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit. The first was commit 4905439, for cases 8 and 10 of the second design review. The second, commit 33397af, added the clamp flags for the frame interpolator, and was made on the routed release 1.0 as a functional ECO (``eco_clamp.rst``). Since commit 19e4c6e that change is a patch in ``eco/clamp_flags/``, and ``rtl/`` holds release 1.0 again (``eco_layout.rst``).
 
-``layout.png`` is the routed block of release 1.0, drawn by ``flow/layout_png.tcl`` and reduced, with the SRAM names, by ``make runs/layout.png``. ``patch.png`` rings the cells that release 1.1's patch added (``make runs/patch.png``). ``flavors.png`` marks the cells that kept LVT or SLVT in release 1.2 (``make runs/flavors.png``), and ``grade_1300.png`` those of release 2.0 (``make runs/grade_1300.png``).
+``layout.png`` is the routed block of release 1.0, drawn by ``flow/layout_png.tcl`` and reduced, with the SRAM names, by ``make runs/layout.png``. ``patch.png`` rings the cells that release 1.1's patch added (``make runs/patch.png``). ``flavors.png`` marks the cells that kept LVT or SLVT in release 1.2 (``make runs/flavors.png``), and ``grade_1300.png`` those of release 2.0 (``make runs/grade_1300.png``). ``register_port.png`` rings the cells that release 1.3's patch added (``make port-picture``).

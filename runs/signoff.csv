@@ -74,3 +74,18 @@ osoyoos_me_port,setup_slack_ns,0.005934
 osoyoos_me_port,synth_cells,45218
 osoyoos_me_port,timed_endpoints,34078
 osoyoos_me_port,wire_length_um,414084
+osoyoos_me_port_1300,bench_cycles_per_block,70
+osoyoos_me_port_1300,bench_step_gap,12
+osoyoos_me_port_1300,cell_area_um2,7933.21
+osoyoos_me_port_1300,core_area_um2,23082.7
+osoyoos_me_port_1300,die_area_um2,23752.9
+osoyoos_me_port_1300,excepted_endpoints,588
+osoyoos_me_port_1300,exceptions,6
+osoyoos_me_port_1300,hold_slack_ns,0.002169
+osoyoos_me_port_1300,max_delays_ns,0.7692
+osoyoos_me_port_1300,period_ns,0.7692
+osoyoos_me_port_1300,power_mw,60.5094
+osoyoos_me_port_1300,setup_slack_ns,0.005013
+osoyoos_me_port_1300,synth_cells,46246
+osoyoos_me_port_1300,timed_endpoints,34102
+osoyoos_me_port_1300,wire_length_um,414328

@@ -222,3 +222,10 @@ runs/register_port.png: $(PORT_DIR)/1188/patch.png
 
 .PHONY: port-picture
 port-picture: runs/register_port.png
+
+# In make -j2 signoff the parts' routes wait for the grade's timing ECO and for each other,
+# so that no two detailed routes of about 23 GB share the machine.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(PORT_1188_DIR)/6_route.odb: | $(GRADE_DIR)/6_eco.odb
+$(PORT_1300_DIR)/6_route.odb: | $(PORT_1188_DIR)/6_eco.odb
+endif

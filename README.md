@@ -4,9 +4,9 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`. Release 1.2 swaps 38,740 LVT cells to their RVT twins, and `runs/flavors.png` shows the cells that kept a faster flavor (LVT orange, LVT clock tree yellow, SLVT magenta), where the critical logic lies. `runs/grade_1300.png` is release 2.0 in the same colours.
+The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`. Release 1.2 swaps 38,740 LVT cells to their RVT twins, and `runs/flavors.png` shows the cells that kept a faster flavor (LVT orange, LVT clock tree yellow, SLVT magenta), where the critical logic lies. `runs/grade_1300.png` is release 2.0 in the same colours, and `runs/register_port.png` rings the four cells that release 1.3 adds to release 1.2.
 
-**Status: releases 1.0, 1.1, 1.2 and 2.0 signed off; the hand-off to the texture unit is release 1.2 at 1.188 GHz and release 2.0 at 1.3 GHz.** Release 2.0 is a speed grade for the GPU's faster bin: release 1.1's function built from synthesis at a 769.2 ps core clock in `grade_1300/`, in the outline, SRAM places, pin table and pin order of release 1.2, with its leakage recovered by release 1.2's swap (`runs/grade_1300.rst`). One `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of commit ff45727 without its history, with the locked limits beside it, built and signed off releases 1.0, 1.1, 1.2 and 2.0 in 3 h 48 min, each with SIGNOFF PASS, its lock compared, its views rebuilt equal and its own checks passing, and wrote a record byte-equal to the committed `runs/signoff.csv` (`runs/grade_1300.rst`, Clean run of all four releases). Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. Earlier clean runs of commits 1a3624b (releases 1.0 to 1.2, `runs/leakage_recovery.rst`, Clean run) and 19e4c6e (releases 1.0 and 1.1, `runs/eco_layout.rst`) had built and signed off those releases before.
+**Status: releases 1.0, 1.1, 1.2, 2.0, 1.3 and 2.1 signed off; the hand-off to the texture unit is release 1.3 at 1.188 GHz and release 2.1 at 1.3 GHz.** Releases 1.3 and 2.1 are releases 1.2 and 2.0 with the register port mended, as a functional ECO on each routed database (`eco/register_port/`, `runs/register_port.rst`): `STATUS.core_reset_seen` is set exactly once for each core reset, so a write of 1 that clears it holds until the next one, and reads during the power-up core reset return 0 instead of the snapshot registers' power-up state. Releases 1.2 and 2.0 carry both faults and are superseded. Their figures below are from the working build of commit f489144, made from an empty build folder (release 1.3's database is unchanged since commit 24b996b); no clean run from an export has covered them yet. Release 2.0 is a speed grade for the GPU's faster bin: release 1.1's function built from synthesis at a 769.2 ps core clock in `grade_1300/`, in the outline, SRAM places, pin table and pin order of release 1.2, with its leakage recovered by release 1.2's swap (`runs/grade_1300.rst`). One `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of commit ff45727 without its history, with the locked limits beside it, built and signed off releases 1.0, 1.1, 1.2 and 2.0 in 3 h 48 min, each with SIGNOFF PASS, its lock compared, its views rebuilt equal and its own checks passing, and wrote a record byte-equal to the committed `runs/signoff.csv` (`runs/grade_1300.rst`, Clean run of all four releases). Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. Earlier clean runs of commits 1a3624b (releases 1.0 to 1.2, `runs/leakage_recovery.rst`, Clean run) and 19e4c6e (releases 1.0 and 1.1, `runs/eco_layout.rst`) had built and signed off those releases before.
 
 ## Targets
 
@@ -81,11 +81,35 @@ Release 2.0, the 1.3 GHz grade, from `make signoff-grade SIGNOFF_FLAGS=--record`
 | hand-off views | committed equal built | `grade_1300/views/` | `signoff run`, rebuilt | closed |
 | clean run | `make signoff` from an export builds and signs off 1.0, 1.1, 1.2 and 2.0 | `make -j2 signoff` from an export of ff45727: all four SIGNOFF PASS, locks compared, views rebuilt equal, every own check passing, record equal; 3 h 48 min, largest process 25.2 GB, lowest free memory 5 GB of 47 | `runs/grade_1300.rst`, Clean run of all four releases | closed |
 
+Releases 1.3 and 2.1, the register-port mend, from `make signoff-port-1188` and `make signoff-port-1300` with `SIGNOFF_FLAGS=--record` on the working build of commit f489144 (`runs/register_port.rst`); every other row of the tables above holds for release 1.3 as for release 1.2 and for release 2.1 as for release 2.0, with the own checks passing on each database. SRAM, power and IR figures are estimates as above:
+
+| target | required | release 1.3 | release 2.1 | source | state |
+|---|---|---|---|---|---|
+| register port after a core reset | `core_reset_seen` set once for each core reset, a W1C holding until the next; reads during the power-up core reset 0 | bench passes on the mended copy; fails on release 1.1's copy in `reset_core`, `reset_cfg` and `registers +cfg_first` | the same bench at 769.2 ps passes | `signoff run`, bench and gatesim; `runs/register_port.rst` | closed |
+| equivalence | layout equal to the mended RTL | `equiv` and `rtl` pass | `equiv` and `rtl` pass | `signoff run`, equiv and rtl | closed |
+| core clock | setup at SS | +5.934 ps (release 1.2: +6.026) | +5.013 ps (release 2.0: +5.038) | `signoff run`, slack | closed |
+| hold, SS and FF | no violation | +26.6 ps at SS, +5.225 ps at FF | +30.6 ps at SS, +2.169 ps at FF (release 2.0: +3.189), a scan-input path into `u_fill` | `signoff run`, slack | closed |
+| frozen base | release 1.2's or 2.0's ports, pins, pin order, outline, placement and clock tree | 0 changes beyond the 7 listed removed cells | 0 changes beyond the 7 listed removed cells | `signoff run`, frozen | closed |
+| size of the ECO | at most 12 cells added, 16 removed, 0 moved, 0 resized, 112 nets rerouted, from the gate count of the change (`doc/plan.rst`, Register-port change) | 4, 7, 0, 0, 48 | 5, 7, 0, 0, 85 | `signoff run`, goals | closed |
+| scan | 8 chains equal to the record | chain 7 of 182 registers (184 before), 0 mismatches | chain 7 of 182 registers (184 before), 0 mismatches | `make port-check-1188-scan`, `-1300-scan` | closed |
+| leakage | release 1.2's and 2.0's aims | 0.2515 mW at SS (ceiling 0.310) | 0.3696 mW at SS (ceiling 0.619) | `make port-check-1188-leakage`, `-1300-leakage` | closed |
+| power | workload at TT | 55.88 mW | 60.51 mW | `signoff run`, power | closed |
+| coverage, mutants | 90%; 85% and 70% | 100% and 100%; 30 of 30, 20 of 20 | 100% and 100%; 30 of 30, 20 of 20 | `signoff run` | closed |
+| hand-off views | committed equal built | `eco/register_port/views_1188/`; LEF and pin table byte-equal to release 1.2's | `eco/register_port/views_1300/`; LEF and pin table byte-equal to release 2.0's | `signoff run`, rebuilt | closed |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | `signoff run signoff/osoyoos_me_port.toml`, `signoff/osoyoos_me_port_1300.toml` | closed |
+
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the leakage recovery of release 1.2 on the routed release 1.1 (`eco/leakage_recovery/`) with its repair sessions and its own sign-off, the hand-off views of every release and their integrator read, the integration notes, the 1.3 GHz grade, release 2.0 (`grade_1300/`), from the measurements and plan to its sign-off, views and own checks, and the clean run that builds and signs off releases 1.0, 1.1, 1.2 and 2.0 from one export.
+Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the leakage recovery of release 1.2 on the routed release 1.1 (`eco/leakage_recovery/`) with its repair sessions and its own sign-off, the hand-off views of every release and their integrator read, the integration notes, the 1.3 GHz grade, release 2.0 (`grade_1300/`), from the measurements and plan to its sign-off, views and own checks, and the clean run that builds and signs off releases 1.0, 1.1, 1.2 and 2.0 from one export, the register-port mend of releases 1.3 and 2.1 (`eco/register_port/`) with its bench tests, patch, route, views and sign-off of each part, and the interface's wording of the rate, fill, handshake, register and reset rules (`doc/interface.rst`).
 
 Open:
+
+- Releases 1.3 and 2.1 were built and signed off in the working build of commit f489144, from an empty build folder, and not yet by a clean `make signoff` from an export; their `--release` bars have not been run. `make signoff` now builds and signs off them after releases 1.2 and 2.0, and in `make -j2 signoff` their routes wait for the grade's timing ECO and for each other.
+- `ID` still reads 0x4F4D0002 in releases 1.3 and 2.1, as in releases 1.1 to 2.0, so software cannot tell a mended part from one with the register-port faults by the register alone; the change asked for no new revision.
+- The patch of release 1.1 (`eco/clamp_flags/patch.py`, locked) takes any base net of the right value for a new cell's input. On release 2.0 it took the inverted core reset 85 um away, so `eco/register_port/nearest.py` moves such an input to the nearest net of the same signal after the patch (`runs/register_port.rst`). `eco/register_port/prepare.py` repeats the patch's tracing of the scan chains, and `eco/register_port/register_port.mk` the shape of the source recipes of `eco/clamp_flags/eco.mk` and `grade_1300/grade.mk`, since those files are locked or hold a released part.
+- The new cells of releases 1.3 and 2.1 are LVT, as synthesis maps them, and were not offered to release 1.2's swap.
+- The bench of the register-port mend catches a `core_reset_seen` set one snapshot late only in `reset_cfg`, and reads the bit once, not throughout, during the second core reset of `reset_core`.
+- The interface gives the sustained rate of 72 cycles a block at 3 or 5 candidate rows. The 5-row figure rests on the cycle model and on a bench run at commit 32ba2ea, before the RTL change of commit 4905439; no record gives a rate at 4 rows, so 4 is not named.
 
 - The detailed route at 8 threads repeated in five of the six routes compared (releases 1.0 and 2.0, each in the working build and two clean runs), but not in release 2.0's own clean run of commit ef2fe2b: that run's routed database has other wires on 281 nets than the working build's, from the router's first iteration, though netlist, placement, clock tree and the global-route database's instances, connections, guides and pin access points are equal. Its figures differed in the fourth digit and its views passed `rebuilt`. The cause is not found (`runs/grade_1300.rst`, Clean run of all four releases).
 - Memory in `make -j2 signoff` is tight: with the grade's ECO (25.2 GB) beside release 1.2's sign-off, 5 GB of 47 stayed free. The grade's route waits for release 1.1's timing ECO so that no two detailed routes overlap, and `flow/eco.tcl` stops rather than start its detailed route with less than 24 GB free; run nothing large beside it.
@@ -110,12 +134,14 @@ RTL freeze: the RTL was frozen at commit 1aae354 and changed once, at commit 490
 
 | release | built by | sign-off configuration | hand-off views | clean run | result |
 |---|---|---|---|---|---|
-| 2.0 (1.3 GHz grade, hand-off for the faster bin) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of ff45727 without history, 2026-12-24 (`runs/grade_1300.rst`, Clean run of all four releases): SIGNOFF PASS, 30 passed, record equal; before it the grade's own `make signoff-grade` from an export of ef2fe2b | SIGNOFF PASS, 30 passed, lock compared, every own check passing, in the working build of ef2fe2b and the clean run of ff45727; `--release` on the clean run of ff45727: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
-| 1.2 (hand-off at 1.188 GHz) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | the clean run of ff45727 (record equal), as that of 1a3624b before it (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 1 listed endpoint; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
+| 2.1 (1.3 GHz grade with the register-port mend, hand-off for the faster bin) | `make port-1300`: the mended copy synthesized with the grade's settings, `eco/register_port/prepare.py`, release 1.1's patch, `eco/register_port/nearest.py`, release 1.1's route and the flow's timing ECO, finish and views on release 2.0's `build/grade_1300/recovery/6_final.odb`, in `build/register_port/1300` | `signoff/osoyoos_me_port_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `eco/register_port/design_1300.json`), with `[frozen]` on release 2.0 and goals on the size of the change | `eco/register_port/views_1300/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of f489144 |
+| 1.3 (hand-off at 1.188 GHz) | `make port-1188`: the same on release 1.2's `build/leakage_recovery/6_final.odb`, with release 1.0's settings, in `build/register_port/1188` | `signoff/osoyoos_me_port.toml` (locked `osoyoos_me.limits.toml`, design file `eco/register_port/design.json`), with `[frozen]` on release 1.2 and goals on the size of the change | `eco/register_port/views_1188/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of f489144 |
+| 2.0 (1.3 GHz grade, superseded by 2.1) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of ff45727 without history, 2026-12-24 (`runs/grade_1300.rst`, Clean run of all four releases): SIGNOFF PASS, 30 passed, record equal; before it the grade's own `make signoff-grade` from an export of ef2fe2b | SIGNOFF PASS, 30 passed, lock compared, every own check passing, in the working build of ef2fe2b and the clean run of ff45727; `--release` on the clean run of ff45727: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
+| 1.2 (superseded by 1.3) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | the clean run of ff45727 (record equal), as that of 1a3624b before it (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 1 listed endpoint; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
 | 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | the clean run of ff45727 (record equal), as those of 1a3624b and 19e4c6e before it (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's in the run of 19e4c6e (not compared in the run of 1a3624b); `--release` on the run of 1a3624b: SIGNOFF PASS, 32 passed, record compared, 8 of 8 faults caught |
 | 1.0 | `make finish` from `rtl/` and `flow/` | `signoff/osoyoos_me.toml` | `views/` | the same run | SIGNOFF PASS, 30 passed, lock compared, every own check passing; figures equal to its record (`runs/release.rst`); `--release` on the clean run of 1a3624b: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
 
-No release needs the repository's history. `make signoff` builds release 1.0, its views, the patched copy and release 1.1 with its views, release 1.2 and its views, and release 2.0 with its views, signs off release 1.1, then release 1.2, then release 2.0, then release 1.0, and runs the own checks on each database. `make -j2 signoff` runs release 2.0's chain beside the 1.x chain, with its route held until release 1.1's timing ECO, so that no two detailed routes share the machine's 48 GB (3 h 48 min in the run of ff45727). A failure in release 1.1's sign-off stops the run before release 1.0's; `make signoff -o signoff-clamp` judges release 1.0 alone. Release 1.1's database equals, instance for instance and wire for wire, the one signed off earlier at commit ab1a4ac (`runs/eco_clamp.rst`), and its views equal those committed then.
+No release needs the repository's history. `make signoff` builds release 1.0, its views, the patched copy and release 1.1 with its views, release 1.2 and its views, and release 2.0 with its views, signs off release 1.1, then release 1.2, then release 2.0, then release 1.0, builds and signs off releases 1.3 and 2.1 from releases 1.2 and 2.0, and runs the own checks on each database. `make -j2 signoff` runs release 2.0's chain beside the 1.x chain, with its route held until release 1.1's timing ECO, so that no two detailed routes share the machine's 48 GB (3 h 48 min in the run of ff45727). A failure in release 1.1's sign-off stops the run before release 1.0's; `make signoff -o signoff-clamp` judges release 1.0 alone. Release 1.1's database equals, instance for instance and wire for wire, the one signed off earlier at commit ab1a4ac (`runs/eco_clamp.rst`), and its views equal those committed then.
 
 ## Use
 
@@ -125,7 +151,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, release 2.0's `signoff run signoff/osoyoos_me_1300.toml --only lock,design,bench` (`make grade-function`, the bench at 769.2 ps) and the self-test of its view comparison, the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 13 minutes on a clean clone of commit ff45727, beside the clean run of all four releases. `bash .ci/run` installs what is missing and calls it.
+which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, release 2.0's `signoff run signoff/osoyoos_me_1300.toml --only lock,design,bench` (`make grade-function`, the bench at 769.2 ps) and the self-test of its view comparison, `signoff run --only lock,design,bench` of releases 1.3 and 2.1 on the mended copy (`make port-function`), the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 13 minutes on a clean clone of commit ff45727, beside the clean run of all four releases. `bash .ci/run` installs what is missing and calls it.
 
 Release 1.0 in `build/flow`: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make eco`, `make gds`, `make views`, `make views-commit` (copies the small views to `views/`), `make layout-png` and `make runs/layout.png`.
 
@@ -135,7 +161,9 @@ Release 1.2 in `build/leakage_recovery`: `make leakage-swap` (the swap, after ti
 
 Release 2.0 in `build/grade_1300`: `make grade-source` (release 1.1's copy), `grade-synth`, `grade-floorplan`, `grade-place`, `grade-repair`, `grade-report` (placed timing), `grade-cts`, `grade-route`, `grade-eco`, `grade-finish`, `grade-recovery` (release 1.2's swap and repair on the grade), `grade-out` (the final database in `build/grade_1300/recovery`), `grade-views`, `grade-views-commit` (to `grade_1300/views/`), `grade-compare-views` (against release 1.2's views, with a `-selftest`), `grade-measure` (release 1.2 timed at 769.2 ps and what SLVT buys), `grade-picture` (`runs/grade_1300.png`), `grade-check-reset`, `-scan`, `-util`, `-fanout`, `-stages` and `-leakage` (the own checks on the grade's database, period and aim; `grade-checks` runs all), `grade-function` (what CI runs) and `signoff-grade`.
 
-Sign-off: `make signoff` (every release from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j2 signoff` runs release 2.0's chain beside the 1.x chain, with the grade's route held until release 1.1's timing ECO is done so that no two stages of about 24 GB overlap; 3 h 48 min from an export of ff45727). The release bars are `signoff run signoff/osoyoos_me.toml --release`, `signoff run signoff/osoyoos_me_clamp.toml --release` `signoff run signoff/osoyoos_me_leakage.toml --release` and `signoff run signoff/osoyoos_me_1300.toml --release`.
+Releases 1.3 and 2.1 in `build/register_port`: `make port-source` (release 1.1's copy with the patches of `eco/register_port/`), then for each part, 1188 (release 1.3, from release 1.2) and 1300 (release 2.1, from release 2.0), `make port-1188` or `port-1300` (synthesis of the copy, `eco/register_port/prepare.py`, release 1.1's patch and route, the timing ECO, finish and views in `build/register_port/1188` or `1300`), `port-views-commit-1188` or `-1300` (to `eco/register_port/views_1188/` or `views_1300/`), `port-check-1188-reset`, `-scan`, `-util`, `-fanout`, `-stages` and `-leakage` (likewise for 1300; `port-checks-1188` runs all), `signoff-port-1188` and `signoff-port-1300`, and `port-function` (what CI runs).
+
+Sign-off: `make signoff` (every release from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j2 signoff` runs release 2.0's chain beside the 1.x chain, with the grade's route held until release 1.1's timing ECO is done so that no two stages of about 24 GB overlap; 3 h 48 min from an export of ff45727). The release bars are `signoff run signoff/osoyoos_me.toml --release`, `signoff run signoff/osoyoos_me_clamp.toml --release` `signoff run signoff/osoyoos_me_leakage.toml --release` and `signoff run signoff/osoyoos_me_1300.toml --release`; those of releases 1.3 and 2.1, `signoff run signoff/osoyoos_me_port.toml --release` and `signoff run signoff/osoyoos_me_port_1300.toml --release`, have not been run yet.
 
 Checks: `make check-views` and `check-views-selftest` read the committed views as the integrator does, and the project's own checks are `make check-reset check-scan check-util check-patch check-fanout check-stages check-leakage`. `CHECK_ODB=` names the database, `CHECK_CHAINS=` its chain record (placement's by default) and `CHECK_COPY=` a project copy whose RTL check-reset reads. Each but check-patch has a `-selftest` that must fail on a bad input, and check-patch's bad input is a planted fault. `check-leakage-selftest` runs on release 1.1's routed database, so CI runs `check-leakage-placed-selftest` on the placed database instead. Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
 
@@ -151,6 +179,7 @@ Checks: `make check-views` and `check-views-selftest` read the committed views a
 | `flow/` | synthesis and OpenROAD stages of release 1.0, pin order, floorplan check |
 | `grade_1300/` | release 2.0, the 1.3 GHz grade: its make file, SDC by mode, design file, measurement and view-comparison scripts, the wrapper of release 1.2's swap, and release 2.0's committed views |
 | `eco/leakage_recovery/` | release 1.2: the swap, timing, comparison, analysis and picture scripts, and release 1.2's committed views |
+| `eco/register_port/` | releases 1.3 and 2.1: the RTL and test patches of the register-port mend, the design files of the mended copy, the base preparation script, the make file, and both releases' committed views |
 | `eco/clamp_flags/` | release 1.1: the RTL and test patches, the design file of the patched copy, the patch, route, report and picture scripts, and release 1.1's committed views |
 | `signoff/` | sign-off configurations of the releases, locked limits, planted faults, own checks, the pending list |
 | `views/` | committed hand-off views of release 1.0 (LEF, Liberty, SDC, pin table), generated by `make views` |
