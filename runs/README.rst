@@ -268,7 +268,7 @@ Each row is one flow run that decided something. Timing is at SS (0.63 V, 100 C)
      - 53,156
      - 7,721 of cells; 4 added, 7 removed
    * - release 2.1 (2.0 mended): nearest-net move, route, sign-off on the working build (``register_port.rst``)
-     - f489144
+     - 6f842a8
      - patch, route, GDS, views, sign-off and own checks
      - +5.0
      - 0

@@ -1,7 +1,7 @@
 Releases 1.3 and 2.1: register-port mend by functional ECO
 ==========================================================
 
-Releases 1.3 and 2.1 are releases 1.2 (1.188 GHz) and 2.0 (1.3 GHz) with two faults of the register port mended. Both lie in ``me_regs`` and ``me_counters``, which every release shares, so both hand-off parts carried them. This record gives the faults, the change, the bench tests that show them, and the patch, route and sign-off of each part. The working build was made from an empty build folder: the bases by ``make -j2`` of release 1.2's and release 2.0's final databases at commit f696daa's flow, then ``make port-1188`` at commit 24b996b and ``make port-1300`` at commit f489144, whose make file and scripts give release 1.3 the same database. No clean run from an export has been made of these releases yet.
+Releases 1.3 and 2.1 are releases 1.2 (1.188 GHz) and 2.0 (1.3 GHz) with two faults of the register port mended. Both lie in ``me_regs`` and ``me_counters``, which every release shares, so both hand-off parts carried them. This record gives the faults, the change, the bench tests that show them, and the patch, route and sign-off of each part. The working build was made from an empty build folder: the bases by ``make -j2`` of release 1.2's and release 2.0's final databases at commit f696daa's flow, then ``make port-1188`` at commit 24b996b and ``make port-1300`` at commit 6f842a8, whose make file and scripts give release 1.3 the same database. No clean run from an export has been made of these releases yet.
 
 The faults
 ----------
@@ -128,7 +128,7 @@ With the reset input moved, ``eco/clamp_flags/route.tcl`` routed release 2.0's p
    eco: before, func setup at SS wns 5.0 tns 0.0 ps, hold at FF wns 2.2 ps
    eco: both margins met and no electrical violation, 6_eco.odb is 6_route.odb unchanged
 
-``make signoff-port-1300 SIGNOFF_FLAGS=--record`` on the working build of commit f489144 gave SIGNOFF PASS with 31 checks passed, and every own check passed on the database (``port-check-1300-*``: reset, scan, util 61.6% and 2.1% SLVT, fanout 24, stages 50.3 ps of 153.8, leakage 0.3696 mW at SS of 0.619).
+``make signoff-port-1300 SIGNOFF_FLAGS=--record`` on the working build of commit 6f842a8 gave SIGNOFF PASS with 31 checks passed, and every own check passed on the database (``port-check-1300-*``: reset, scan, util 61.6% and 2.1% SLVT, fanout 24, stages 50.3 ps of 153.8, leakage 0.3696 mW at SS of 0.619).
 
 .. list-table:: Release 2.1 against release 2.0
    :header-rows: 1

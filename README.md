@@ -6,7 +6,7 @@ Osoyoos-ME is the motion-search sampler of a GPU texture unit. For each 8x8 bloc
 
 The picture is the routed block of release 1.0: the window SRAMs in the corners with their pins toward the centre, the north pins in the texture cache's order, and the logic between them. Release 1.1 adds 66 cells to it, ringed in `runs/patch.png`. Release 1.2 swaps 38,740 LVT cells to their RVT twins, and `runs/flavors.png` shows the cells that kept a faster flavor (LVT orange, LVT clock tree yellow, SLVT magenta), where the critical logic lies. `runs/grade_1300.png` is release 2.0 in the same colours, and `runs/register_port.png` rings the four cells that release 1.3 adds to release 1.2.
 
-**Status: releases 1.0, 1.1, 1.2, 2.0, 1.3 and 2.1 signed off; the hand-off to the texture unit is release 1.3 at 1.188 GHz and release 2.1 at 1.3 GHz.** Releases 1.3 and 2.1 are releases 1.2 and 2.0 with the register port mended, as a functional ECO on each routed database (`eco/register_port/`, `runs/register_port.rst`): `STATUS.core_reset_seen` is set exactly once for each core reset, so a write of 1 that clears it holds until the next one, and reads during the power-up core reset return 0 instead of the snapshot registers' power-up state. Releases 1.2 and 2.0 carry both faults and are superseded. Their figures below are from the working build of commit f489144, made from an empty build folder (release 1.3's database is unchanged since commit 24b996b); no clean run from an export has covered them yet. Release 2.0 is a speed grade for the GPU's faster bin: release 1.1's function built from synthesis at a 769.2 ps core clock in `grade_1300/`, in the outline, SRAM places, pin table and pin order of release 1.2, with its leakage recovered by release 1.2's swap (`runs/grade_1300.rst`). One `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of commit ff45727 without its history, with the locked limits beside it, built and signed off releases 1.0, 1.1, 1.2 and 2.0 in 3 h 48 min, each with SIGNOFF PASS, its lock compared, its views rebuilt equal and its own checks passing, and wrote a record byte-equal to the committed `runs/signoff.csv` (`runs/grade_1300.rst`, Clean run of all four releases). Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. Earlier clean runs of commits 1a3624b (releases 1.0 to 1.2, `runs/leakage_recovery.rst`, Clean run) and 19e4c6e (releases 1.0 and 1.1, `runs/eco_layout.rst`) had built and signed off those releases before.
+**Status: releases 1.0, 1.1, 1.2, 2.0, 1.3 and 2.1 signed off; the hand-off to the texture unit is release 1.3 at 1.188 GHz and release 2.1 at 1.3 GHz.** Releases 1.3 and 2.1 are releases 1.2 and 2.0 with the register port mended, as a functional ECO on each routed database (`eco/register_port/`, `runs/register_port.rst`): `STATUS.core_reset_seen` is set exactly once for each core reset, so a write of 1 that clears it holds until the next one, and reads during the power-up core reset return 0 instead of the snapshot registers' power-up state. Releases 1.2 and 2.0 carry both faults and are superseded. Their figures below are from the working build of commit 6f842a8, made from an empty build folder (release 1.3's database is unchanged since commit 24b996b); no clean run from an export has covered them yet. Release 2.0 is a speed grade for the GPU's faster bin: release 1.1's function built from synthesis at a 769.2 ps core clock in `grade_1300/`, in the outline, SRAM places, pin table and pin order of release 1.2, with its leakage recovered by release 1.2's swap (`runs/grade_1300.rst`). One `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of commit ff45727 without its history, with the locked limits beside it, built and signed off releases 1.0, 1.1, 1.2 and 2.0 in 3 h 48 min, each with SIGNOFF PASS, its lock compared, its views rebuilt equal and its own checks passing, and wrote a record byte-equal to the committed `runs/signoff.csv` (`runs/grade_1300.rst`, Clean run of all four releases). Release 1.2 is release 1.1 with 38,740 cells swapped to RVT on its routed database, which cuts the standard cells' leakage at SS from 0.619 to 0.251 mW with no cell or wire moved and no worse slack (`runs/leakage_recovery.rst`). One scan-input hold path falls under the swap's 10 ps guard band and is listed in `signoff/pending`. Release 1.0 is built in place: `rtl/`, `tb/`, `constraints/` and `flow/` hold it unchanged. Release 1.1 adds the clamp flags to the result (`doc/interface.rst`, Result) as a functional ECO on the routed release 1.0, which the texture unit has already placed. Its RTL and test changes are patches in `eco/clamp_flags/`, applied to a copy of the project, and it has its own sign-off configuration. Earlier clean runs of commits 1a3624b (releases 1.0 to 1.2, `runs/leakage_recovery.rst`, Clean run) and 19e4c6e (releases 1.0 and 1.1, `runs/eco_layout.rst`) had built and signed off those releases before.
 
 ## Targets
 
@@ -81,7 +81,7 @@ Release 2.0, the 1.3 GHz grade, from `make signoff-grade SIGNOFF_FLAGS=--record`
 | hand-off views | committed equal built | `grade_1300/views/` | `signoff run`, rebuilt | closed |
 | clean run | `make signoff` from an export builds and signs off 1.0, 1.1, 1.2 and 2.0 | `make -j2 signoff` from an export of ff45727: all four SIGNOFF PASS, locks compared, views rebuilt equal, every own check passing, record equal; 3 h 48 min, largest process 25.2 GB, lowest free memory 5 GB of 47 | `runs/grade_1300.rst`, Clean run of all four releases | closed |
 
-Releases 1.3 and 2.1, the register-port mend, from `make signoff-port-1188` and `make signoff-port-1300` with `SIGNOFF_FLAGS=--record` on the working build of commit f489144 (`runs/register_port.rst`); every other row of the tables above holds for release 1.3 as for release 1.2 and for release 2.1 as for release 2.0, with the own checks passing on each database. SRAM, power and IR figures are estimates as above:
+Releases 1.3 and 2.1, the register-port mend, from `make signoff-port-1188` and `make signoff-port-1300` with `SIGNOFF_FLAGS=--record` on the working build of commit 6f842a8 (`runs/register_port.rst`); every other row of the tables above holds for release 1.3 as for release 1.2 and for release 2.1 as for release 2.0, with the own checks passing on each database. SRAM, power and IR figures are estimates as above:
 
 | target | required | release 1.3 | release 2.1 | source | state |
 |---|---|---|---|---|---|
@@ -104,7 +104,7 @@ Closed: the specification and interface (`doc/`), the model and the cycle model,
 
 Open:
 
-- Releases 1.3 and 2.1 were built and signed off in the working build of commit f489144, from an empty build folder, and not yet by a clean `make signoff` from an export; their `--release` bars have not been run. `make signoff` now builds and signs off them after releases 1.2 and 2.0, and in `make -j2 signoff` their routes wait for the grade's timing ECO and for each other.
+- Releases 1.3 and 2.1 were built and signed off in the working build of commit 6f842a8, from an empty build folder, and not yet by a clean `make signoff` from an export; their `--release` bars have not been run. `make signoff` now builds and signs off them after releases 1.2 and 2.0, and in `make -j2 signoff` their routes wait for the grade's timing ECO and for each other.
 - `ID` still reads 0x4F4D0002 in releases 1.3 and 2.1, as in releases 1.1 to 2.0, so software cannot tell a mended part from one with the register-port faults by the register alone; the change asked for no new revision.
 - The patch of release 1.1 (`eco/clamp_flags/patch.py`, locked) takes any base net of the right value for a new cell's input. On release 2.0 it took the inverted core reset 85 um away, so `eco/register_port/nearest.py` moves such an input to the nearest net of the same signal after the patch (`runs/register_port.rst`). `eco/register_port/prepare.py` repeats the patch's tracing of the scan chains, and `eco/register_port/register_port.mk` the shape of the source recipes of `eco/clamp_flags/eco.mk` and `grade_1300/grade.mk`, since those files are locked or hold a released part.
 - The new cells of releases 1.3 and 2.1 are LVT, as synthesis maps them, and were not offered to release 1.2's swap.
@@ -134,8 +134,8 @@ RTL freeze: the RTL was frozen at commit 1aae354 and changed once, at commit 490
 
 | release | built by | sign-off configuration | hand-off views | clean run | result |
 |---|---|---|---|---|---|
-| 2.1 (1.3 GHz grade with the register-port mend, hand-off for the faster bin) | `make port-1300`: the mended copy synthesized with the grade's settings, `eco/register_port/prepare.py`, release 1.1's patch, `eco/register_port/nearest.py`, release 1.1's route and the flow's timing ECO, finish and views on release 2.0's `build/grade_1300/recovery/6_final.odb`, in `build/register_port/1300` | `signoff/osoyoos_me_port_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `eco/register_port/design_1300.json`), with `[frozen]` on release 2.0 and goals on the size of the change | `eco/register_port/views_1300/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of f489144 |
-| 1.3 (hand-off at 1.188 GHz) | `make port-1188`: the same on release 1.2's `build/leakage_recovery/6_final.odb`, with release 1.0's settings, in `build/register_port/1188` | `signoff/osoyoos_me_port.toml` (locked `osoyoos_me.limits.toml`, design file `eco/register_port/design.json`), with `[frozen]` on release 1.2 and goals on the size of the change | `eco/register_port/views_1188/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of f489144 |
+| 2.1 (1.3 GHz grade with the register-port mend, hand-off for the faster bin) | `make port-1300`: the mended copy synthesized with the grade's settings, `eco/register_port/prepare.py`, release 1.1's patch, `eco/register_port/nearest.py`, release 1.1's route and the flow's timing ECO, finish and views on release 2.0's `build/grade_1300/recovery/6_final.odb`, in `build/register_port/1300` | `signoff/osoyoos_me_port_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `eco/register_port/design_1300.json`), with `[frozen]` on release 2.0 and goals on the size of the change | `eco/register_port/views_1300/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of 6f842a8 |
+| 1.3 (hand-off at 1.188 GHz) | `make port-1188`: the same on release 1.2's `build/leakage_recovery/6_final.odb`, with release 1.0's settings, in `build/register_port/1188` | `signoff/osoyoos_me_port.toml` (locked `osoyoos_me.limits.toml`, design file `eco/register_port/design.json`), with `[frozen]` on release 1.2 and goals on the size of the change | `eco/register_port/views_1188/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of 6f842a8 |
 | 2.0 (1.3 GHz grade, superseded by 2.1) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of ff45727 without history, 2026-12-24 (`runs/grade_1300.rst`, Clean run of all four releases): SIGNOFF PASS, 30 passed, record equal; before it the grade's own `make signoff-grade` from an export of ef2fe2b | SIGNOFF PASS, 30 passed, lock compared, every own check passing, in the working build of ef2fe2b and the clean run of ff45727; `--release` on the clean run of ff45727: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
 | 1.2 (superseded by 1.3) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | the clean run of ff45727 (record equal), as that of 1a3624b before it (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 1 listed endpoint; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
 | 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | the clean run of ff45727 (record equal), as those of 1a3624b and 19e4c6e before it (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's in the run of 19e4c6e (not compared in the run of 1a3624b); `--release` on the run of 1a3624b: SIGNOFF PASS, 32 passed, record compared, 8 of 8 faults caught |
