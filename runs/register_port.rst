@@ -163,4 +163,4 @@ The hold path that moved by 1.0 ps is a scan link far from the patch; what moved
 Not run
 -------
 
-The ``--release`` bars of both configurations, and a clean ``make signoff`` from an export that builds releases 1.0 to 2.1 together, have not been run. The new cells (four in release 1.3, five in release 2.1) are LVT and were not offered to release 1.2's swap.
+``signoff run signoff/osoyoos_me_port.toml --release`` on the working build gave SIGNOFF PASS, 32 passed, with the record compared and 7 of 7 planted faults caught; release 2.1's gave the same, 32 passed and 7 of 7 faults. A clean ``make signoff`` from an export that builds releases 1.0 to 2.1 together has not been run. The new cells (four in release 1.3, five in release 2.1) are LVT and were not offered to release 1.2's swap.

@@ -104,7 +104,7 @@ Closed: the specification and interface (`doc/`), the model and the cycle model,
 
 Open:
 
-- Releases 1.3 and 2.1 were built and signed off in the working build of commit 6f842a8, from an empty build folder, and not yet by a clean `make signoff` from an export; their `--release` bars have not been run. `make signoff` now builds and signs off them after releases 1.2 and 2.0, and in `make -j2 signoff` their routes wait for the grade's timing ECO and for each other.
+- Releases 1.3 and 2.1 were built and signed off in the working build of commit 6f842a8, from an empty build folder, and not yet by a clean `make signoff` from an export; release 1.3's `--release` on that build gave SIGNOFF PASS, 32 passed, record compared, 7 of 7 faults caught, and release 2.1's SIGNOFF PASS, 32 passed, record compared, 7 of 7 faults caught. `make signoff` now builds and signs off them after releases 1.2 and 2.0, and in `make -j2 signoff` their routes wait for the grade's timing ECO and for each other.
 - `ID` still reads 0x4F4D0002 in releases 1.3 and 2.1, as in releases 1.1 to 2.0, so software cannot tell a mended part from one with the register-port faults by the register alone; the change asked for no new revision.
 - The patch of release 1.1 (`eco/clamp_flags/patch.py`, locked) takes any base net of the right value for a new cell's input. On release 2.0 it took the inverted core reset 85 um away, so `eco/register_port/nearest.py` moves such an input to the nearest net of the same signal after the patch (`runs/register_port.rst`). `eco/register_port/prepare.py` repeats the patch's tracing of the scan chains, and `eco/register_port/register_port.mk` the shape of the source recipes of `eco/clamp_flags/eco.mk` and `grade_1300/grade.mk`, since those files are locked or hold a released part.
 - The new cells of releases 1.3 and 2.1 are LVT, as synthesis maps them, and were not offered to release 1.2's swap.
@@ -134,8 +134,8 @@ RTL freeze: the RTL was frozen at commit 1aae354 and changed once, at commit 490
 
 | release | built by | sign-off configuration | hand-off views | clean run | result |
 |---|---|---|---|---|---|
-| 2.1 (1.3 GHz grade with the register-port mend, hand-off for the faster bin) | `make port-1300`: the mended copy synthesized with the grade's settings, `eco/register_port/prepare.py`, release 1.1's patch, `eco/register_port/nearest.py`, release 1.1's route and the flow's timing ECO, finish and views on release 2.0's `build/grade_1300/recovery/6_final.odb`, in `build/register_port/1300` | `signoff/osoyoos_me_port_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `eco/register_port/design_1300.json`), with `[frozen]` on release 2.0 and goals on the size of the change | `eco/register_port/views_1300/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of 6f842a8 |
-| 1.3 (hand-off at 1.188 GHz) | `make port-1188`: the same on release 1.2's `build/leakage_recovery/6_final.odb`, with release 1.0's settings, in `build/register_port/1188` | `signoff/osoyoos_me_port.toml` (locked `osoyoos_me.limits.toml`, design file `eco/register_port/design.json`), with `[frozen]` on release 1.2 and goals on the size of the change | `eco/register_port/views_1188/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of 6f842a8 |
+| 2.1 (1.3 GHz grade with the register-port mend, hand-off for the faster bin) | `make port-1300`: the mended copy synthesized with the grade's settings, `eco/register_port/prepare.py`, release 1.1's patch, `eco/register_port/nearest.py`, release 1.1's route and the flow's timing ECO, finish and views on release 2.0's `build/grade_1300/recovery/6_final.odb`, in `build/register_port/1300` | `signoff/osoyoos_me_port_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `eco/register_port/design_1300.json`), with `[frozen]` on release 2.0 and goals on the size of the change | `eco/register_port/views_1300/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of 6f842a8; `--release`: SIGNOFF PASS, 32 passed, record compared, 7 of 7 faults caught |
+| 1.3 (hand-off at 1.188 GHz) | `make port-1188`: the same on release 1.2's `build/leakage_recovery/6_final.odb`, with release 1.0's settings, in `build/register_port/1188` | `signoff/osoyoos_me_port.toml` (locked `osoyoos_me.limits.toml`, design file `eco/register_port/design.json`), with `[frozen]` on release 1.2 and goals on the size of the change | `eco/register_port/views_1188/` | not yet | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing, in the working build of 6f842a8; `--release`: SIGNOFF PASS, 32 passed, record compared, 7 of 7 faults caught |
 | 2.0 (1.3 GHz grade, superseded by 2.1) | `make grade-out`: release 1.1's patched copy synthesized with the grade's ABC script, `flow/` from floorplan to timing ECO in `build/grade_1300`, release 1.2's swap (`make grade-recovery`), then `flow/finish.tcl` into `build/grade_1300/recovery` | `signoff/osoyoos_me_1300.toml` (locked `osoyoos_me_1300.limits.toml`, design file `grade_1300/design.json`) | `grade_1300/views/` | `make -j2 signoff SIGNOFF_FLAGS=--record` from an export of ff45727 without history, 2026-12-24 (`runs/grade_1300.rst`, Clean run of all four releases): SIGNOFF PASS, 30 passed, record equal; before it the grade's own `make signoff-grade` from an export of ef2fe2b | SIGNOFF PASS, 30 passed, lock compared, every own check passing, in the working build of ef2fe2b and the clean run of ff45727; `--release` on the clean run of ff45727: SIGNOFF PASS, 31 passed, record compared, 7 of 7 faults caught |
 | 1.2 (superseded by 1.3) | `make leakage-finish`: `eco/leakage_recovery/swap.tcl` on release 1.1's `build/clamp_flags/6_final.odb`, then `flow/finish.tcl` | `signoff/osoyoos_me_leakage.toml`, with `[frozen]` on release 1.1 and goals on the size of the change, slack and power | `eco/leakage_recovery/views/` | the clean run of ff45727 (record equal), as that of 1a3624b before it (`runs/leakage_recovery.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, own checks passing; `make leakage-report` OPEN with 1 listed endpoint; `--release`: SIGNOFF PASS, 32 passed, record compared, 6 of 6 faults caught |
 | 1.1 | `make clamp-finish`: the patches of `eco/clamp_flags/` applied to a copy in `build/clamp_flags/src`, synthesized, and patched into release 1.0's `build/flow/6_final.odb` | `signoff/osoyoos_me_clamp.toml`, with `[frozen]` on release 1.0 and goals on the size of the change | `eco/clamp_flags/views/` | the clean run of ff45727 (record equal), as those of 1a3624b and 19e4c6e before it (`runs/eco_layout.rst`) | SIGNOFF PASS, 31 passed, lock compared, `[frozen]` and goals met, every own check passing; database equal to ab1a4ac's in the run of 19e4c6e (not compared in the run of 1a3624b); `--release` on the run of 1a3624b: SIGNOFF PASS, 32 passed, record compared, 8 of 8 faults caught |
@@ -151,7 +151,7 @@ The test command is
 
     make ci
 
-which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, release 2.0's `signoff run signoff/osoyoos_me_1300.toml --only lock,design,bench` (`make grade-function`, the bench at 769.2 ps) and the self-test of its view comparison, `signoff run --only lock,design,bench` of releases 1.3 and 2.1 on the mended copy (`make port-function`), the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 13 minutes on a clean clone of commit ff45727, beside the clean run of all four releases. `bash .ci/run` installs what is missing and calls it.
+which runs the model's tests, the four-state reset check, `signoff run signoff/osoyoos_me.toml --only lock,design,bench,coverage,mutants`, the patched copy's model tests and `signoff run signoff/osoyoos_me_clamp.toml --only lock,design,bench`, `signoff run signoff/osoyoos_me_leakage.toml --only lock`, the self-tests of release 1.2's timing and Liberty comparisons, release 2.0's `signoff run signoff/osoyoos_me_1300.toml --only lock,design,bench` (`make grade-function`, the bench at 769.2 ps) and the self-test of its view comparison, `signoff run --only lock,design,bench` of releases 1.3 and 2.1 on the mended copy (`make port-function`), the flow through global placement (`make place`), `signoff run --early` on the placed database, the own checks' self-tests, `make check-leakage-placed-selftest` (check-leakage on the placed database, which must fail its ceiling), and the floorplan and scan check with its self-test. It took 15 minutes on a clean clone of commit 2157fb3. `bash .ci/run` installs what is missing and calls it.
 
 Release 1.0 in `build/flow`: `make synth`, `make floorplan`, `make pdn`, `make place`, `make repair`, `make report-placed`, `make cts`, `make route`, `make eco`, `make gds`, `make views`, `make views-commit` (copies the small views to `views/`), `make layout-png` and `make runs/layout.png`.
 
@@ -163,7 +163,7 @@ Release 2.0 in `build/grade_1300`: `make grade-source` (release 1.1's copy), `gr
 
 Releases 1.3 and 2.1 in `build/register_port`: `make port-source` (release 1.1's copy with the patches of `eco/register_port/`), then for each part, 1188 (release 1.3, from release 1.2) and 1300 (release 2.1, from release 2.0), `make port-1188` or `port-1300` (synthesis of the copy, `eco/register_port/prepare.py`, release 1.1's patch and route, the timing ECO, finish and views in `build/register_port/1188` or `1300`), `port-views-commit-1188` or `-1300` (to `eco/register_port/views_1188/` or `views_1300/`), `port-check-1188-reset`, `-scan`, `-util`, `-fanout`, `-stages` and `-leakage` (likewise for 1300; `port-checks-1188` runs all), `signoff-port-1188` and `signoff-port-1300`, and `port-function` (what CI runs).
 
-Sign-off: `make signoff` (every release from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j2 signoff` runs release 2.0's chain beside the 1.x chain, with the grade's route held until release 1.1's timing ECO is done so that no two stages of about 24 GB overlap; 3 h 48 min from an export of ff45727). The release bars are `signoff run signoff/osoyoos_me.toml --release`, `signoff run signoff/osoyoos_me_clamp.toml --release` `signoff run signoff/osoyoos_me_leakage.toml --release` and `signoff run signoff/osoyoos_me_1300.toml --release`; those of releases 1.3 and 2.1, `signoff run signoff/osoyoos_me_port.toml --release` and `signoff run signoff/osoyoos_me_port_1300.toml --release`, have not been run yet.
+Sign-off: `make signoff` (every release from a clean checkout, outside CI; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `make -j2 signoff` runs release 2.0's chain beside the 1.x chain, with the grade's route held until release 1.1's timing ECO is done so that no two stages of about 24 GB overlap; 3 h 48 min from an export of ff45727). The release bars are `signoff run signoff/osoyoos_me.toml --release`, `signoff run signoff/osoyoos_me_clamp.toml --release` `signoff run signoff/osoyoos_me_leakage.toml --release` and `signoff run signoff/osoyoos_me_1300.toml --release`, and `signoff run signoff/osoyoos_me_port.toml --release` and `signoff run signoff/osoyoos_me_port_1300.toml --release` for releases 1.3 and 2.1.
 
 Checks: `make check-views` and `check-views-selftest` read the committed views as the integrator does, and the project's own checks are `make check-reset check-scan check-util check-patch check-fanout check-stages check-leakage`. `CHECK_ODB=` names the database, `CHECK_CHAINS=` its chain record (placement's by default) and `CHECK_COPY=` a project copy whose RTL check-reset reads. Each but check-patch has a `-selftest` that must fail on a bad input, and check-patch's bad input is a planted fault. `check-leakage-selftest` runs on release 1.1's routed database, so CI runs `check-leakage-placed-selftest` on the placed database instead. Stages rerun when the content of their inputs changes. `build/` may be a link to a cache folder.
 
