@@ -200,18 +200,22 @@ Scan
 
 Full scan has eight chains of ASAP7 scan flops, stitched by location after placement. Chains 0 to 6 hold every ``clk`` register and chain 7 every ``cfg_clk`` register, so no chain crosses clocks and no lockup latch is needed. The scan flops have only an inverted output, so the polarity of a chain depends on its length and buffering.
 
-.. list-table:: Chains (the chain record of the release 1.1 database, which the patch renewed, compared with the routed database by ``make check-scan``)
+.. list-table:: Chains of the hand-off parts (the chain records of the routed databases of releases 1.3 and 2.1, compared with them by ``make port-check-1188-scan`` and ``make port-check-1300-scan``)
    :header-rows: 1
 
    * - chain
      - clock
-     - registers
-     - polarity
+     - release 1.3: registers
+     - release 1.3: polarity
+     - release 2.1: registers
+     - release 2.1: polarity
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
    * - 0
      - ``clk``
      - 1107
+     - inverting
+     - 1109
      - inverting
      - 55.548
      - 57.564
@@ -219,11 +223,15 @@ Full scan has eight chains of ASAP7 scan flops, stitched by location after place
      - ``clk``
      - 1107
      - inverting
+     - 1110
+     - non-inverting
      - 67.980
      - 69.996
    * - 2
      - ``clk``
      - 1107
+     - inverting
+     - 1109
      - inverting
      - 80.460
      - 82.428
@@ -231,10 +239,14 @@ Full scan has eight chains of ASAP7 scan flops, stitched by location after place
      - ``clk``
      - 1108
      - non-inverting
+     - 1110
+     - non-inverting
      - 92.892
      - 94.860
    * - 4
      - ``clk``
+     - 1109
+     - inverting
      - 1109
      - inverting
      - 105.324
@@ -243,29 +255,37 @@ Full scan has eight chains of ASAP7 scan flops, stitched by location after place
      - ``clk``
      - 1115
      - inverting
+     - 1110
+     - non-inverting
      - 117.756
      - 119.772
    * - 6
      - ``clk``
      - 1108
      - non-inverting
+     - 1110
+     - non-inverting
      - 130.236
      - 132.204
    * - 7
      - ``cfg_clk``
-     - 184
+     - 182
+     - non-inverting
+     - 182
      - non-inverting
      - 44.316
      - 46.332
 
-For a shift the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns. ``scan_en`` also drives the SE pin of every clock gate, so all gated registers shift. The shift simulation on the routed database moved 80 bits through every chain with no mismatch.
+Releases 1.1 and 1.2 have release 1.3's chains and release 2.0 has release 2.1's, each with 184 registers in chain 7. Release 1.0 has 184 in chain 7 and 1107 in chains 4 and 5. The scan pins are at the same places in every release, and each release's polarities are those of the hand-off part of its clock grade.
+
+For a shift the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns. ``scan_en`` also drives the SE pin of every clock gate, so all gated registers shift. The shift simulation on the routed database of each part moved 80 bits through every chain with no mismatch.
 
 In functional mode ``scan_en`` must be held at 0. The functional constraints set it constant, so a ``scan_en`` that moves during operation is not covered by any timing. ``scan_out`` follows the last register of each chain and toggles with functional data, so the texture unit must not use it outside test.
 
 Views
 -----
 
-The current hand-off is release 1.2 at 1.188 GHz, whose views are committed in ``eco/leakage_recovery/views/``, and release 2.0 at 1.3 GHz, whose views are committed in ``grade_1300/views/`` (see The 1.3 GHz part, below). Release 1.1's views are in ``eco/clamp_flags/views/`` and release 1.0's in ``views/``. Each release's views are written from its own final database by the same script: ``make views`` writes release 1.0's from ``build/flow/6_final.odb``, ``make clamp-views`` release 1.1's from ``build/clamp_flags/6_final.odb`` and ``make leakage-views`` release 1.2's from ``build/leakage_recovery/6_final.odb``. They hold the GDS (linked from the finish stage, fill included), the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist without physical cells, SPEF for both corners, the SDC of each mode and the pin table. The LEF, the Liberty models, the SDC files and the pin table are committed by ``make views-commit``, ``make clamp-views-commit`` and ``make leakage-views-commit``, and each release's sign-off compares its committed views with a fresh build. ``make check-views`` (with ``CHECK_VIEWS_DIR=eco/clamp_flags/views`` for release 1.1 and ``CHECK_VIEWS_DIR=eco/leakage_recovery/views`` for release 1.2) reads the committed views into a fresh OpenROAD session with the kit, places the block on a top outline with every port behind a kit buffer, and times one path each way at SS and FF (``runs/views.rst``).
+The current hand-off is release 1.3 at 1.188 GHz, whose views are committed in ``eco/register_port/views_1188/``, and release 2.1 at 1.3 GHz, whose views are committed in ``eco/register_port/views_1300/`` (see The 1.3 GHz part and Changes in releases 1.3 and 2.1, below). Releases 1.2 and 2.0 are superseded; their views are in ``eco/leakage_recovery/views/`` and ``grade_1300/views/``. Release 1.1's views are in ``eco/clamp_flags/views/`` and release 1.0's in ``views/``. Each release's views are written from its own final database by the same script: ``make views`` writes release 1.0's from ``build/flow/6_final.odb``, ``make clamp-views`` release 1.1's from ``build/clamp_flags/6_final.odb``, ``make leakage-views`` release 1.2's from ``build/leakage_recovery/6_final.odb``, ``make grade-views`` release 2.0's from ``build/grade_1300/recovery/6_final.odb``, and ``make port-1188`` and ``make port-1300`` release 1.3's and release 2.1's from ``build/register_port/1188/6_final.odb`` and ``build/register_port/1300/6_final.odb``. They hold the GDS (linked from the finish stage, fill included), the LEF abstract, Liberty timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the gate-level netlist without physical cells, SPEF for both corners, the SDC of each mode and the pin table. The LEF, the Liberty models, the SDC files and the pin table are committed by ``make views-commit``, ``make clamp-views-commit``, ``make leakage-views-commit``, ``make grade-views-commit``, ``make port-views-commit-1188`` and ``make port-views-commit-1300``, and each release's sign-off compares its committed views with a fresh build. ``make check-views`` (with ``CHECK_VIEWS_DIR=eco/clamp_flags/views`` for release 1.1 and ``CHECK_VIEWS_DIR=eco/leakage_recovery/views`` for release 1.2) reads the committed views into a fresh OpenROAD session with the kit, places the block on a top outline with every port behind a kit buffer, and times one path each way at SS and FF (``runs/views.rst``). It has not been run on the committed views of releases 2.0, 1.3 and 2.1.
 
 The LEF has one supply port per bump, on the M8 and M9 straps under each 16 um pad. M1 to M7 are blocked over the whole die, and M8 and M9 everywhere but at the pads. The SDC files are self-contained. Their port budgets are written as plain numbers counted from the ``clk`` and ``cfg_clk`` ports, because the block's reference (the mean arrival at its registers) does not exist at the top. They are exact for setup at SS and for hold at FF. One SDC serves both corners, so hold at SS and setup at FF at the ports are off by the difference in insertion delay between the corners.
 
@@ -348,10 +368,10 @@ Release 1.2 lowers the block's leakage. It swaps 38,740 LVT cells of the routed 
 The GDS holds RVT cell layouts, which draw no threshold-voltage implant, beside LVT and SLVT ones. The kit's rules allow any order of flavors (``runs/leakage_recovery.rst``). Decaps and fill keep their LVT masters. The texture unit needs the new GDS, netlist and Liberty models, and the new SDC views if it reads the port budgets from them. The Liberty models carry no leakage, so the figures above are the ones to use. The power table above is release 1.1's; for release 1.2 the total on the same workload is 0.9 mW lower.
 
 
-The 1.3 GHz part, release 2.0
------------------------------
+The 1.3 GHz part, releases 2.0 and 2.1
+--------------------------------------
 
-Release 2.0 is the sampler for the GPU's faster bin, which runs the texture unit at 1.3 GHz. It drops into the same place as release 1.2: the outline, the pins, their order and shapes, the bumps and the port budgets are the same, so the texture unit needs no change beyond the new views. It was built from synthesis at 769.2 ps (``runs/grade_1300.rst``); its views are committed in ``grade_1300/views/``, and ``make grade-views`` writes them with the GDS, netlist and SPEF from ``build/grade_1300/recovery/6_final.odb``.
+Release 2.0 is the sampler for the GPU's faster bin, which runs the texture unit at 1.3 GHz. It drops into the same place as release 1.2: the outline, the pins, their order and shapes, the bumps and the port budgets are the same, so the texture unit needs no change beyond the new views. It was built from synthesis at 769.2 ps (``runs/grade_1300.rst``); its views are committed in ``grade_1300/views/``, and ``make grade-views`` writes them with the GDS, netlist and SPEF from ``build/grade_1300/recovery/6_final.odb``. Release 2.1, the part to use, is release 2.0 with the register-port mend (see Changes in releases 1.3 and 2.1, below); the table gives release 2.0's figures, which hold for release 2.1 except where that section says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -393,4 +413,48 @@ Release 2.0 is the sampler for the GPU's faster bin, which runs the texture unit
      - 0.251 mW at SS, 0.025 at TT, 0.015 at FF
      - 0.370 mW at SS, 0.041 at TT, 0.025 at FF
 
-The texture unit needs release 2.0's GDS, netlist, Liberty models and SDC views for the 1.3 GHz bin, and times the block at 769.2 ps. Hold at FF through the block is +3.2 ps in its own timing, so the Liberty models' hold figures, which carry no derate, read a few picoseconds better than that. Everything that the notes above say of placement, clocks, resets, power, scan and views holds for release 2.0 as for release 1.2.
+The texture unit needs release 2.1's GDS, netlist, Liberty models and SDC views for the 1.3 GHz bin, and times the block at 769.2 ps. Hold at FF through the block is +2.169 ps in release 2.1's own timing, so the Liberty models' hold figures, which carry no derate, read a few picoseconds better than that. Everything that the notes above say of placement, clocks, resets, power, scan and views holds for release 2.1 as for release 1.3, and the Scan table gives each part's chains.
+
+Changes in releases 1.3 and 2.1
+-------------------------------
+
+Releases 1.3 and 2.1 are releases 1.2 and 2.0 with the register port mended, each made as a functional ECO on the routed database, so the block that the texture unit has placed keeps its outline, pins, bumps, floorplan and clock trees. They are the hand-off parts, and releases 1.2 and 2.0 are superseded. Their views are in ``eco/register_port/views_1188/`` and ``eco/register_port/views_1300/`` (``runs/register_port.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.2 and 2.0
+     - releases 1.3 and 2.1
+   * - ``STATUS.core_reset_seen``
+     - can be set twice for one core reset, so a write of 1 that clears it can be undone by the same reset
+     - set once for each core reset, by the first snapshot after the reset ends, within 16 ``cfg_clk`` cycles; a write of 1 that clears it holds until the next core reset (see :doc:`interface`, Resets)
+   * - register reads during the power-up core reset
+     - with the register port released first, counters and buffer states read the snapshot registers' power-up contents
+     - 0, the register port's own reset values
+   * - ``ID`` register
+     - 0x4F4D0002
+     - 0x4F4D0002, unchanged, so software cannot tell the parts apart by ``ID``
+   * - LEF, pin table, pin order, outline, bumps
+     - as placed in the texture unit
+     - unchanged, byte for byte
+   * - Liberty models
+     - release 1.2's and 2.0's arcs
+     - the figures of 398 pins differ, with a median change at SS of +0.005 ps (release 1.3) and +0.51 ps (release 2.1); the largest is on ``csr_wdata[4]``, whose path to ``core_reset_seen`` now runs through the new cells (in release 1.3, the setup figure -59.5 ps and the hold figure +55.2 ps at SS)
+   * - SDC views
+     - clock references from release 1.2's and 2.0's trees
+     - the same commands, with ``u_regs.u_core_rst_sync.sync_stage1_reg/D`` gone from the pin lists of the crossings' ``set_max_delay`` and hold ``set_false_path``; the other changed lines are the port budgets counted from the clock references, which moved by at most 0.05 ps in release 1.3, while in release 2.1 the ``clk`` reference is 0.54 ps later at SS and the ``cfg_clk`` reference is ``u_regs.cfg_clear_reg``, 0.88 ps earlier
+   * - GDS and netlist
+     - release 1.2's and 2.0's cells
+     - 7 cells removed (the two registers of the register port's core-reset synchronizer, the buffer that fed them and 4 cells left without a load) and 4 (release 1.3) or 5 (release 2.1) LVT cells added; 48 or 85 nets rerouted
+   * - scan chain 7
+     - 184 registers
+     - 182 registers, polarity unchanged (see Scan)
+   * - worst setup and hold slack (sign-off)
+     - +6.026 ps at SS, +5.239 ps at FF (1.2); +5.038 and +3.189 ps (2.0)
+     - +5.934 ps at SS, +5.225 ps at FF (1.3); +5.013 and +2.169 ps (2.1)
+   * - power on the sustained workload, TT, and standard-cell leakage at SS
+     - 55.88 mW and 0.251 mW (1.2); 60.51 mW and 0.370 mW (2.0)
+     - unchanged at the figures given: 55.88 mW and 0.2515 mW (1.3); 60.51 mW and 0.3696 mW (2.1)
+
+The texture unit needs the new GDS, netlist and Liberty models, and the new SDC views if it reads the port budgets from them. Driver software that waits for ``STATUS.core_reset_seen`` after a core reset, or reads registers while the core is held in reset, gets the behaviour of the interface only from releases 1.3 and 2.1.

@@ -100,13 +100,14 @@ Releases 1.3 and 2.1, the register-port mend, from `make signoff-port-1188` and 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the leakage recovery of release 1.2 on the routed release 1.1 (`eco/leakage_recovery/`) with its repair sessions and its own sign-off, the hand-off views of every release and their integrator read, the integration notes, the 1.3 GHz grade, release 2.0 (`grade_1300/`), from the measurements and plan to its sign-off, views and own checks, and the clean run that builds and signs off releases 1.0, 1.1, 1.2 and 2.0 from one export, the register-port mend of releases 1.3 and 2.1 (`eco/register_port/`) with its bench tests, patch, route, views and sign-off of each part, and the interface's wording of the rate, fill, handshake, register and reset rules (`doc/interface.rst`).
+Closed: the specification and interface (`doc/`), the model and the cycle model, the full RTL at CAND_ROWS = 3, the testbench with twelve runs, coverage and mutants, constraints for both modes, the flow from synthesis to GDS with its timing ECO stage, the functional ECO of release 1.1 on the routed release 1.0 (`eco/clamp_flags/`), the leakage recovery of release 1.2 on the routed release 1.1 (`eco/leakage_recovery/`) with its repair sessions and its own sign-off, the hand-off views of every release, their integrator read (`make check-views`) for releases 1.0 to 1.2, the integration notes with releases 1.3 and 2.1 as the hand-off parts, the 1.3 GHz grade, release 2.0 (`grade_1300/`), from the measurements and plan to its sign-off, views and own checks, and the clean run that builds and signs off releases 1.0, 1.1, 1.2 and 2.0 from one export, the register-port mend of releases 1.3 and 2.1 (`eco/register_port/`) with its bench tests, patch, route, views and sign-off of each part, and the interface's wording of the rate, fill, handshake, register and reset rules (`doc/interface.rst`).
 
 Open:
 
 - Releases 1.3 and 2.1 were built and signed off in the working build of commit 6f842a8, from an empty build folder, and not yet by a clean `make signoff` from an export; release 1.3's `--release` on that build gave SIGNOFF PASS, 32 passed, record compared, 7 of 7 faults caught, and release 2.1's SIGNOFF PASS, 32 passed, record compared, 7 of 7 faults caught. `make signoff` now builds and signs off them after releases 1.2 and 2.0, and in `make -j2 signoff` their routes wait for the grade's timing ECO and for each other.
 - `ID` still reads 0x4F4D0002 in releases 1.3 and 2.1, as in releases 1.1 to 2.0, so software cannot tell a mended part from one with the register-port faults by the register alone; the change asked for no new revision.
 - The patch of release 1.1 (`eco/clamp_flags/patch.py`, locked) takes any base net of the right value for a new cell's input. On release 2.0 it took the inverted core reset 85 um away, so `eco/register_port/nearest.py` moves such an input to the nearest net of the same signal after the patch (`runs/register_port.rst`). `eco/register_port/prepare.py` repeats the patch's tracing of the scan chains, and `eco/register_port/register_port.mk` the shape of the source recipes of `eco/clamp_flags/eco.mk` and `grade_1300/grade.mk`, since those files are locked or hold a released part.
+- `make check-views`, the integrator's read of the committed views, has not been run on the views of releases 2.0, 1.3 and 2.1; their own sign-off compared them with a fresh build (`rebuilt`), and the LEF and pin table of releases 1.3 and 2.1 are byte-equal to those of releases 1.2 and 2.0.
 - The new cells of releases 1.3 and 2.1 are LVT, as synthesis maps them, and were not offered to release 1.2's swap.
 - The bench of the register-port mend catches a `core_reset_seen` set one snapshot late only in `reset_cfg`, and reads the bit once, not throughout, during the second core reset of `reset_core`.
 - The interface gives the sustained rate of 72 cycles a block at 3 or 5 candidate rows. The 5-row figure rests on the cycle model and on a bench run at commit 32ba2ea, before the RTL change of commit 4905439; no record gives a rate at 4 rows, so 4 is not named.
