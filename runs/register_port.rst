@@ -118,7 +118,7 @@ Route, timing and sign-off
      - 
      - 30 of 30, 20 of 20; 100% lines and branches
 
-The path that sets the worst setup slack is not near the patch, and what moved it by 0.09 ps was not traced. The LEF and the pin table are byte-equal to release 1.2's. The SDC views differ in 22 (func) and 14 (shift) lines, the clock references moving by at most 0.05 ps. The Liberty views differ in the figures of 398 pins, with the median change +0.005 ps and the largest on ``csr_wdata[4]`` (setup -59.5 ps, hold +55.2 ps at SS), whose path to ``core_reset_seen`` now runs through the new cells.
+The path that sets the worst setup slack is not near the patch, and what moved it by 0.09 ps was not traced. The LEF and the pin table are byte-equal to release 1.2's. The SDC views differ in 22 (func) and 14 (shift) lines: ``u_regs.u_core_rst_sync.sync_stage1_reg/D`` leaves the pin lists of the crossings' ``set_max_delay`` and hold ``set_false_path``, and the port budgets follow clock references that moved by at most 0.05 ps. The Liberty views differ in the figures of 398 pins, with the median change +0.005 ps and the largest on ``csr_wdata[4]`` (setup -59.5 ps, hold +55.2 ps at SS), whose path to ``core_reset_seen`` now runs through the new cells.
 
 Release 2.1
 -----------
@@ -158,7 +158,7 @@ With the reset input moved, ``eco/clamp_flags/route.tcl`` routed release 2.0's p
      - 184 registers
      - 182 registers
 
-The hold path that moved by 1.0 ps is a scan link far from the patch; what moved it was not traced. Its +2.169 ps is after the 8 ps hold uncertainty. The LEF and the pin table are byte-equal to release 2.0's. The SDC views differ in 22 (func) and 14 (shift) lines: the clk reference arrives 0.54 ps later at SS, and the cfg_clk reference is now ``u_regs.cfg_clear_reg``, 0.88 ps earlier. The Liberty views differ in the figures of 398 pins, median +0.51 ps at SS, the largest again on ``csr_wdata[4]``.
+The hold path that moved by 1.0 ps is a scan link far from the patch; what moved it was not traced. Its +2.169 ps is after the 8 ps hold uncertainty. The LEF and the pin table are byte-equal to release 2.0's. The SDC views differ in 22 (func) and 14 (shift) lines: the synchronizer's pin leaves the crossings' pin lists as in release 1.3, the clk reference arrives 0.54 ps later at SS, and the cfg_clk reference is now ``u_regs.cfg_clear_reg``, 0.88 ps earlier. The Liberty views differ in the figures of 398 pins, median +0.51 ps at SS, the largest again on ``csr_wdata[4]``.
 
 Not run
 -------
